@@ -82,7 +82,6 @@ module irc_bundle_seq #(
     logic       match;
     logic [7:0] open_index;
     logic       open_orphan;
-    logic [1:0] data_free;
     logic       current_bank;
     logic       current_orphan;
     logic [7:0] current_index;
@@ -100,16 +99,28 @@ module irc_bundle_seq #(
     assign open_orphan = match ? data_orphan[0] : data_orphan[1];
     assign close_index = !dealt_open ? current_after : (match ? data_next[7:0] : data_after);
 
-    // Only the beat that opens a segment waits. The flags below are one
-    // cycle old, so no segment opens in the cycle after a segment closed.
-    // The hold is given for each kind of opening beat, a pilot segment or a
-    // data segment of bundle parity 1 or 0, and the dealer picks the head's.
-    assign data_free[0] = data_ok[0] || data_orphan[0];
-    assign data_free[1] = data_ok[1] || data_orphan[1];
-    assign deal_hold[2] = quiet || !pilot_ok;
-    assign deal_hold[1] = quiet || !(data_index[0] ? data_free[0] : data_free[1]);
-    assign deal_hold[0] = quiet || !(data_index[0] ? data_free[1] : data_free[0]);
-    assign deal_bank = dealt_open ? open_index[0] : current_bank;
+    // Bank and drop are taken in the dealing cycle. They are registered in
+    // the deciding cycle from the head as it is then, since the flags they
+    // use do not change in between: indices change only at deals, and the
+    // orphan flags, a cycle late, only after a close or a slot start, whose
+    // next cycle opens no segment.
+    logic live_match;
+    logic live_bank;
+    logic live_orphan;
+
+    assign live_match = head_parity == data_index[0];
+    assign live_bank = live_match ? data_index[0] : data_next[0];
+    assign live_orphan = live_match ? data_orphan[0] : data_orphan[1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            deal_bank <= 1'b0;
+            deal_drop <= 1'b0;
+        end else begin
+            deal_bank <= head_open ? live_bank : current_bank;
+            deal_drop <= !head_pilot && (head_open ? live_orphan : current_orphan);
+        end
+    end
 
     // Once a segment has been dealt, the stream order puts D(k) after P(k+1)
     // and after P(0), whose successor may be P(1) or the D(0) of a slot of
@@ -118,7 +129,14 @@ module irc_bundle_seq #(
     logic last_pilot;
 
     assign next_ok = !quiet && (last_pilot ? data_ok[0] : (pilot_ok && (data_ok[0] || data_orphan[0])));
-    assign deal_drop = !dealt_pilot && (dealt_open ? open_orphan : current_orphan);
+
+    // next values of the flags that the holds are made of
+    logic       quiet_next;
+    logic       pilot_ok_next;
+    logic [7:0] data_index_next;
+    logic       data_ok_next [2];
+    logic       data_orphan_next [2];
+    logic [1:0] data_free_next;
 
     logic fire_slot;
     logic fire_pilot_close;
@@ -134,6 +152,9 @@ module irc_bundle_seq #(
     assign fire_data_close = deal_fire && head_close && !dealt_pilot;
     assign fire_data = deal_fire && dealt_any && !dealt_pilot && !deal_drop;
     assign bundle = dealt_slot ? 8'd0 : pilot_index;
+
+    assign quiet_next = deal_fire && (head_close || dealt_slot);
+    assign data_index_next = fire_slot ? '0 : (fire_data_close ? close_index : data_index);
 
     // bundles of the slot
     logic [15:0] slot_count;
@@ -161,15 +182,16 @@ module irc_bundle_seq #(
             current_index <= '0;
             seg_err <= 1'b0;
         end else begin
-            quiet <= deal_fire && (head_close || dealt_slot);
+            quiet <= quiet_next;
             if (deal_fire && head_close) begin
                 last_pilot <= dealt_pilot;
             end
 
+            data_index <= data_index_next;
+
             if (fire_slot) begin
                 slot_count <= slot_next;
                 slot_base <= closed_total;
-                data_index <= '0;
                 pilot_index <= '0;
             end
 
@@ -194,14 +216,16 @@ module irc_bundle_seq #(
                 seg_err <= 1'b1;
             end
 
-            if (fire_data_close && !fire_slot) begin
-                data_index <= close_index;
-            end
         end
     end
 
     // Factor k of the slot is loaded once loaded_in_slot exceeds k. It is
     // negative while factors of an abandoned slot are still in flight.
+    assign data_ok_next[0] = !loaded_in_slot[9] && (loaded_in_slot[8:0] > {1'b0, data_index});
+    assign data_ok_next[1] = !loaded_in_slot[9] && (loaded_in_slot[8:0] > data_next);
+    assign data_orphan_next[0] = data_index >= pilot_index;
+    assign data_orphan_next[1] = data_next >= {1'b0, pilot_index};
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             data_ok[0] <= 1'b0;
@@ -209,10 +233,10 @@ module irc_bundle_seq #(
             data_orphan[0] <= 1'b0;
             data_orphan[1] <= 1'b0;
         end else begin
-            data_ok[0] <= !loaded_in_slot[9] && (loaded_in_slot[8:0] > {1'b0, data_index});
-            data_ok[1] <= !loaded_in_slot[9] && (loaded_in_slot[8:0] > data_next);
-            data_orphan[0] <= data_index >= pilot_index;
-            data_orphan[1] <= data_next >= {1'b0, pilot_index};
+            data_ok[0] <= data_ok_next[0];
+            data_ok[1] <= data_ok_next[1];
+            data_orphan[0] <= data_orphan_next[0];
+            data_orphan[1] <= data_orphan_next[1];
         end
     end
 
@@ -224,6 +248,26 @@ module irc_bundle_seq #(
     logic        drain_go;
 
     assign drain_go = drain_wait && (drain_timer == '0) && inv_idle;
+    assign pilot_ok_next = !drain_wait && !drain_go && (hold_timer == '0);
+
+    // Only the beat that opens a segment waits. The flags below are one
+    // cycle old, so no segment opens in the cycle after a segment closed.
+    // The hold is given for each kind of opening beat, a pilot segment or a
+    // data segment of bundle parity 1 or 0, and the dealer picks the head's.
+    // It is registered from the flags' next values, so that it leaves here
+    // from a flip-flop.
+    assign data_free_next[0] = data_ok_next[0] || data_orphan_next[0];
+    assign data_free_next[1] = data_ok_next[1] || data_orphan_next[1];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            deal_hold <= 3'b111;
+        end else begin
+            deal_hold[2] <= quiet_next || !pilot_ok_next;
+            deal_hold[1] <= quiet_next || !(data_index_next[0] ? data_free_next[0] : data_free_next[1]);
+            deal_hold[0] <= quiet_next || !(data_index_next[0] ? data_free_next[1] : data_free_next[0]);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -258,7 +302,7 @@ module irc_bundle_seq #(
                 hold_timer <= hold_timer - 1'b1;
             end
 
-            pilot_ok <= !drain_wait && !drain_go && (hold_timer == '0);
+            pilot_ok <= pilot_ok_next;
         end
     end
 
@@ -274,29 +318,40 @@ module irc_bundle_seq #(
     end
 
     // bundles between their last pilot and bcast_done
+    // A record is read long after it is written, so it is written a cycle
+    // after the deal from registered values, and the bus latency is added
+    // at the read.
     logic [15:0] record_start [4];
     logic [2:0]  record_latency [4];
     logic        record_bank [4];
     logic [1:0]  record_write;
     logic [1:0]  record_read;
     logic [15:0] head_start;
+    logic        entry_go;
+    logic [15:0] entry_start;
+    logic [2:0]  entry_latency;
+    logic        entry_bank;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            entry_go <= 1'b0;
             record_write <= '0;
-        end else if (fire_pilot_close) begin
-            record_write <= record_write + 1'b1;
+        end else begin
+            entry_go <= fire_pilot_close;
+            if (entry_go) begin
+                record_write <= record_write + 1'b1;
+            end
         end
     end
 
-    // The head record is read long after it is written, so a register
-    // stage on its start time costs nothing, and the bus latency is added
-    // there rather than at the deal.
     always_ff @(posedge clk) begin
-        if (fire_pilot_close) begin
-            record_start[record_write] <= now;
-            record_latency[record_write] <= deal_latency;
-            record_bank[record_write] <= bundle[0];
+        entry_start <= now;
+        entry_latency <= deal_latency;
+        entry_bank <= bundle[0];
+        if (entry_go) begin
+            record_start[record_write] <= entry_start;
+            record_latency[record_write] <= entry_latency;
+            record_bank[record_write] <= entry_bank;
         end
         head_start <= record_start[record_read] + 16'(record_latency[record_read]);
     end

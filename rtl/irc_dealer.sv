@@ -57,6 +57,7 @@ module irc_dealer #(
     logic                   decide;
     logic                   fire;
     logic                   fire_pad;
+    logic                   fire_take;
 
     // bubble beats up to the end of the round, so that a slot starts at tile 0
     assign pad = head_valid && head_slot && (column != '0);
@@ -73,14 +74,16 @@ module irc_dealer #(
         if (!rst_n) begin
             fire <= 1'b0;
             fire_pad <= 1'b0;
+            fire_take <= 1'b0;
         end else begin
             fire <= decide;
             fire_pad <= decide && pad;
+            fire_take <= decide && !pad;
         end
     end
 
     assign head_claim = decide && !pad;
-    assign head_take = fire && !fire_pad;
+    assign head_take = fire_take;
     assign deal_fire = head_take;
 
     always_comb begin

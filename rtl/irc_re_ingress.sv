@@ -114,42 +114,52 @@ module irc_re_ingress (
         return head;
     endfunction
 
-    // two beat slots, written in turn and read in turn
-    // Every stream input goes straight into a flip-flop. A slot takes the
-    // port whenever re_tready is high, and whether it took a beat is known
-    // from the registered re_tvalid one cycle later.
-    logic [511:0] slot_data [2];
-    logic [15:0]  slot_user [2];
-    logic         slot_last [2];
+    // two beat registers, the back one written by the port and the front
+    // one holding the head, so that no select sits on the data
+    // Every stream input goes straight into a flip-flop. The back register
+    // takes the port whenever re_tready is high, and whether it took a beat
+    // is known from the registered re_tvalid one cycle later. A beat moves
+    // to the front when the front is free.
     logic         ready_q;
-    logic         write_slot;
     logic         valid_q;
     logic         taken_q;
-    logic         pending_slot;
+    logic         move;
+    logic         back_gclk;
+    logic         front_gclk;
+    logic [511:0] back_data;
+    logic [15:0]  back_user;
+    logic         back_last;
+    logic [511:0] front_data;
+    logic [15:0]  front_user;
+    logic         front_last;
 
-    for (genvar s = 0; s < 2; s++) begin : g_slot
-        logic         gclk;
-        logic [511:0] data_q;
-        logic [15:0]  user_q;
-        logic         last_q;
+    irc_clock_gate u_back_gate (
+        .clk     (clk),
+        .en      (ready_q),
+        .test_en (scan_en),
+        .gclk    (back_gclk)
+    );
 
-        irc_clock_gate u_gate (
-            .clk     (clk),
-            .en      (ready_q && (write_slot == s[0])),
-            .test_en (scan_en),
-            .gclk    (gclk)
-        );
-
-        always_ff @(posedge gclk) begin
-            data_q <= re_tdata;
-            user_q <= re_tuser;
-            last_q <= re_tlast;
-        end
-
-        assign slot_data[s] = data_q;
-        assign slot_user[s] = user_q;
-        assign slot_last[s] = last_q;
+    always_ff @(posedge back_gclk) begin
+        back_data <= re_tdata;
+        back_user <= re_tuser;
+        back_last <= re_tlast;
     end
+
+    irc_clock_gate u_front_gate (
+        .clk     (clk),
+        .en      (move),
+        .test_en (scan_en),
+        .gclk    (front_gclk)
+    );
+
+    always_ff @(posedge front_gclk) begin
+        front_data <= back_data;
+        front_user <= back_user;
+        front_last <= back_last;
+    end
+
+    assign head_data = front_data;
 
     always_ff @(posedge clk) begin
         valid_q <= re_tvalid;
@@ -163,38 +173,15 @@ module irc_re_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
-        pending_slot <= write_slot;
-    end
-
     // A beat taken at the last edge is pending: it joins the committed
     // beats at the next edge, and the look-ahead sees it already.
-    logic   pending;
-    logic   pending_kept;
-    logic   start_commit;
-    logic   in_slot;
-    // verilator lint_off UNUSEDSIGNAL
-    beat_t  pending_beat;
-    // verilator lint_on UNUSEDSIGNAL
+    logic       pending;
+    logic       pending_kept;
+    logic       start_commit;
+    logic       in_slot;
     logic [1:0] count;
-    logic       read_slot;
 
-    assign pending = valid_q && taken_q;
-    assign pending_kept = pending && in_slot;
-    assign pending_beat = decode(slot_user[pending_slot]);
-    // before the first slot start after reset, beats are taken and dropped
-    assign start_commit = pending && !in_slot && pending_beat.start;
-    assign write_slot = pending ? !pending_slot : (read_slot ^ count[0]);
-
-    // Each RE of the head is picked by a copy of the read slot of its own,
-    // the second one inverted so that synthesis keeps both, which halves
-    // the fanout of either select.
-    logic read_slot_n;
-
-    assign head_data[255:0] = read_slot ? slot_data[1][255:0] : slot_data[0][255:0];
-    assign head_data[511:256] = read_slot_n ? slot_data[0][511:256] : slot_data[1][511:256];
-
-    // head a, registered, and the beat b behind it, decoded from its slot
+    // head a, registered, and the beat b behind it, decoded from its register
     head_t a;
     seg_t  seg;
     logic  a_bubble;
@@ -202,11 +189,13 @@ module irc_re_ingress (
     // verilator lint_off UNUSEDSIGNAL
     beat_t b;
     // verilator lint_on UNUSEDSIGNAL
-    logic  b_last;
 
+    assign b = decode(back_user);
+    assign pending = valid_q && taken_q;
+    assign pending_kept = pending && in_slot;
+    // before the first slot start after reset, beats are taken and dropped
+    assign start_commit = pending && !in_slot && b.start;
     assign b_valid = (count == 2'd2) || ((count == 2'd1) && pending_kept);
-    assign b = decode(slot_user[!read_slot]);
-    assign b_last = slot_last[!read_slot];
 
     // all-bubble beats taken in behind a, dealt after it
     logic [BUBBLE_BITS-1:0] bubble_count;
@@ -221,7 +210,7 @@ module irc_re_ingress (
     logic a_close;
     logic absorb;
 
-    assign b_informs = b_valid && (b.any || b_last);
+    assign b_informs = b_valid && (b.any || back_last);
     assign b_change = b.any && ((b.pilot != a.seg_pilot) || (b.parity != a.seg_parity));
     assign b_ends = !b.any || b.start || b_change;
     assign bubble_full = &bubble_count;
@@ -268,7 +257,6 @@ module irc_re_ingress (
     logic       take_bubble;
     logic       a_free;
     logic [1:0] count_next;
-    logic       read_next;
     logic       bubble_next;
     seg_t       seg_next;
 
@@ -276,7 +264,7 @@ module irc_re_ingress (
     assign take_bubble = head_take && a_bubble;
     assign a_free = (take_real && (bubble_count == '0)) || (take_bubble && (bubble_count == BUBBLE_BITS'(1)));
     assign count_next = count - {1'b0, a_free} - {1'b0, absorb} + {1'b0, pending_kept || start_commit};
-    assign read_next = start_commit ? pending_slot : (read_slot ^ a_free);
+    assign move = ((count == 2'd0) || a_free) && ((count == 2'd2) || pending_kept || start_commit);
 
     always_comb begin
         if (a_free) begin
@@ -300,17 +288,19 @@ module irc_re_ingress (
 
     // The head after the edge is always a beat taken before it, so its view
     // is registered. A beat taken into an empty buffer shows one cycle later.
-    // Both slots are viewed and the head's picked last, since the slot
-    // select and the segment state arrive late.
-    head_t view_slot [2];
+    // Both registers are viewed and the head's picked last, since the move
+    // and the segment state arrive late.
+    head_t view_front;
+    head_t view_back;
     head_t a_next;
 
-    assign view_slot[0] = view(slot_user[0], slot_last[0], bubble_next, seg_next);
-    assign view_slot[1] = view(slot_user[1], slot_last[1], bubble_next, seg_next);
-    assign a_next = (count_next == 2'd0) ? '0 : view_slot[read_next];
+    assign view_front = view(front_user, front_last, bubble_next, seg_next);
+    assign view_back = view(back_user, back_last, bubble_next, seg_next);
+    assign a_next = (count_next == 2'd0) ? '0 : (move ? view_back : view_front);
 
-    // A head claimed now is taken in the next cycle, and its slot can then
-    // be written at the same edge, so that a beat is taken every other cycle.
+    // A head claimed now is taken in the next cycle, and the back register
+    // can then be written at the same edge, so that a beat is taken every
+    // other cycle.
     logic claim_frees;
 
     assign claim_frees = head_claim && (a_bubble ? (bubble_count == BUBBLE_BITS'(1)) : (bubble_count == '0));
@@ -326,12 +316,13 @@ module irc_re_ingress (
     logic       port_beat;
     logic       ready_next;
 
-    assign gate_held = gate || (pending && slot_last[pending_slot]);
+    assign gate_held = gate || (pending && back_last);
     assign hold_on = gate_held && !((count == 2'd0) && !pending && next_ok);
     assign room_used = count + {1'b0, pending} - {1'b0, a_free} - {1'b0, absorb};
 
-    // re_tvalid and re_tlast pass one gate only: the port takes no beat
-    // after one with re_tlast, nor one that the buffer cannot hold.
+    // Beside the slots and valid_q, re_tvalid and re_tlast reach only the
+    // ready register: the port takes no beat after one with re_tlast, nor
+    // one that the buffer cannot hold.
     assign port_beat = re_tvalid && ready_q;
     assign ready_next = enable && !hold_on && (port_beat ? (!re_tlast && (claim_frees || (room_used == 2'd0)))
                                                          : (claim_frees || (room_used != 2'd2)));
@@ -341,8 +332,6 @@ module irc_re_ingress (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             count <= '0;
-            read_slot <= 1'b0;
-            read_slot_n <= 1'b1;
             a_bubble <= 1'b0;
             bubble_count <= '0;
             ready_q <= 1'b0;
@@ -352,8 +341,6 @@ module irc_re_ingress (
             seg <= '0;
         end else begin
             count <= count_next;
-            read_slot <= read_next;
-            read_slot_n <= !read_next;
             a_bubble <= bubble_next;
 
             if (absorb) begin

@@ -68,26 +68,23 @@ module irc_top #(
     );
 
     // tile reset pipeline, west to east, one stage per two columns
+    // Its head stage keeps the synchronizer's output to two flops and the
+    // re_tready gate, so that it can sit at the re_tready pin.
+    logic                    reset_head;
     logic [RESET_STAGES-1:0] reset_stage;
     logic                    tiles_ready;
     logic                    rst_n;
 
     always_ff @(posedge core_clk) begin
-        reset_stage <= {reset_stage[RESET_STAGES-2:0], core_rst_sync_n};
+        reset_head <= core_rst_sync_n;
+        reset_stage <= {reset_stage[RESET_STAGES-2:0], reset_head};
         tiles_ready <= core_rst_sync_n && (&reset_stage);
     end
 
     // The spine leaves reset once every tile has, and enters it one cycle
     // after the synchronizer. re_tready takes the synchronizer's output
     // itself, so that it falls at the edge at which the reset asserts.
-    // That output feeds nothing else but two flops, so that it can sit at
-    // the re_tready pin, and the core side of the register transfers takes
-    // its reset one cycle later from the first stage of the tile pipeline.
     assign rst_n = tiles_ready || test_mode;
-
-    logic regs_rst_n;
-
-    assign regs_rst_n = reset_stage[0] || test_mode;
 
     // spine units
     logic         cfg_valid;
@@ -334,7 +331,7 @@ module irc_top #(
         .ahb_hrdata       (ahb_hrdata),
         .ahb_hresp        (ahb_hresp),
         .core_clk         (core_clk),
-        .core_rst_n       (regs_rst_n),
+        .core_rst_n       (rst_n),
         .cfg_diag_load    (cfg_diag_load),
         .cfg_valid        (cfg_valid),
         .cfg_new          (cfg_new),
