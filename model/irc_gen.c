@@ -25,6 +25,9 @@ typedef struct {
     int pilot_bubbles;
     int have_data_h;
     double data_h_db;
+    int have_seed;
+    uint64_t seed;
+    int orphan;
 } bundle_spec_t;
 
 typedef struct {
@@ -185,7 +188,12 @@ static void parse_bundle(scenario_t *scenario, char *value)
         else if (strcmp(option, "data_h_db") == 0) {
             spec.data_h_db = parse_number(option_value);
             spec.have_data_h = 1;
-        } else
+        } else if (strcmp(option, "seed") == 0) {
+            spec.seed = (uint64_t)parse_integer(option_value);
+            spec.have_seed = 1;
+        } else if (strcmp(option, "orphan") == 0)
+            spec.orphan = (int)parse_integer(option_value);
+        else
             fail("unknown bundle option", option);
     }
 
@@ -204,6 +212,7 @@ static void parse_scenario(const char *path, scenario_t *scenario)
 {
     char line[MAX_LINE];
     int have_seed = 0;
+    int s;
     FILE *file = fopen(path, "r");
 
     scenario_path = path;
@@ -282,6 +291,19 @@ static void parse_scenario(const char *path, scenario_t *scenario)
         fail("diag_load_alt and alt_from go together", "");
     if (scenario->have_alt && scenario->alt_from >= scenario->num_bundles[0])
         fail("alt_from past the last bundle of slot 0", "");
+
+    /* an orphan's data segment follows the slot's last data segment */
+    for (s = 0; s < scenario->num_slots; s++) {
+        int count = scenario->num_bundles[s];
+        int k;
+
+        for (k = 0; k < count; k++) {
+            const bundle_spec_t *spec = &scenario->bundle[s][k];
+
+            if (spec->orphan && (k == 0 || k != count - 1 || spec->num_data == 0))
+                fail("orphan=1 is for the last bundle of a slot, after bundle 0, with data", "");
+        }
+    }
 }
 
 /* data channel estimates scaled and saturated */
@@ -468,6 +490,10 @@ int main(int argc, char **argv)
     int out_first[MAX_SLOTS];
     int alt_first[MAX_SLOTS];
     stream_t stream = {NULL, 0, 0};
+    stream_t model = {NULL, 0, 0};
+    int orphan_first[MAX_SLOTS];
+    int orphan_end[MAX_SLOTS];
+    int orphans = 0;
     const char *base;
     char name[256];
     irc_prng_t prng;
@@ -503,6 +529,9 @@ int main(int argc, char **argv)
         for (k = 0; k < count; k++) {
             const bundle_spec_t *spec = &scenario.bundle[s][k];
 
+            /* a bundle with its own seed draws the same whatever comes before it */
+            if (spec->have_seed)
+                irc_prng_seed(&prng, spec->seed);
             if (spec->same >= 0)
                 channel[k] = channel[spec->same];
             else
@@ -512,14 +541,15 @@ int main(int argc, char **argv)
             clipped += signal[k].clipped;
             if (spec->have_data_h)
                 clipped += scale_data_h(&signal[k], spec->data_h_db);
-            pilot_res += spec->num_pilots;
+            if (!spec->orphan)
+                pilot_res += spec->num_pilots;
             total_bundles++;
         }
 
         /* segments in the order P(0), P(1), D(0), P(2), D(1), ... */
         slot_first[s] = stream.count;
         for (k = 0; k <= count; k++) {
-            if (k < count) {
+            if (k < count && !scenario.bundle[s][k].orphan) {
                 const bundle_spec_t *spec = &scenario.bundle[s][k];
                 uint8_t parity = (uint8_t)((k & 1) ? IRC_DESC_PARITY : 0);
                 int last = 1;
@@ -548,7 +578,11 @@ int main(int argc, char **argv)
                 if (spec->num_data + spec->bubbles > 0) {
                     if (spec->num_data == 0)
                         fail("a data segment of bubbles only", "");
+                    if (spec->orphan)
+                        orphan_first[orphans] = stream.count;
                     add_segment(&stream, &prng, signal[k - 1].data, spec->num_data, spec->bubbles, parity, last, 0);
+                    if (spec->orphan)
+                        orphan_end[orphans++] = stream.count;
                 }
                 data_res += spec->num_data;
             }
@@ -563,11 +597,24 @@ int main(int argc, char **argv)
         write_in_beat(file, &stream.beats[k]);
     fclose(file);
 
+    /* the block deals an orphan's REs as bubbles, so the model sees bubbles there */
+    model.count = stream.count;
+    model.capacity = stream.count;
+    model.beats = malloc((size_t)stream.count * sizeof(*model.beats));
+    assert(model.beats != NULL);
+    memcpy(model.beats, stream.beats, (size_t)stream.count * sizeof(*model.beats));
+    for (s = 0; s < orphans; s++) {
+        for (k = orphan_first[s]; k < orphan_end[s]; k++) {
+            model.beats[k].desc[0] = 0;
+            model.beats[k].desc[1] = 0;
+        }
+    }
+
     /* expected output */
     for (k = 0; k < IRC_MAX_BUNDLES; k++)
         diag_load[k] = scenario.diag_load;
     file = open_output(argv[2], name, ".out.hex", base);
-    out_beats = write_expected(file, &stream, slot_first, scenario.num_slots, scenario.num_tiles, diag_load,
+    out_beats = write_expected(file, &model, slot_first, scenario.num_slots, scenario.num_tiles, diag_load,
                                out_first, &seg_err);
     fclose(file);
     if (seg_err != no_tlast) {
@@ -580,7 +627,7 @@ int main(int argc, char **argv)
         for (k = 0; k < IRC_MAX_BUNDLES; k++)
             diag_load[k] = scenario.diag_load_alt;
         file = open_output(argv[2], name, ".alt.out.hex", base);
-        alt_beats = write_expected(file, &stream, slot_first, scenario.num_slots, scenario.num_tiles, diag_load,
+        alt_beats = write_expected(file, &model, slot_first, scenario.num_slots, scenario.num_tiles, diag_load,
                                    alt_first, &seg_err);
         fclose(file);
         assert(alt_beats == out_beats);
@@ -606,5 +653,6 @@ int main(int argc, char **argv)
     printf("%-14s %d slots, %3d bundles, %6d REs, %6d beats in, %5d beats out, %ld samples clipped\n", name,
            scenario.num_slots, total_bundles, pilot_res + data_res, stream.count, out_beats, clipped);
     free(stream.beats);
+    free(model.beats);
     return 0;
 }

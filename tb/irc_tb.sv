@@ -258,6 +258,7 @@ module irc_tb;
     int pilot_segment [MAX_SLOTS][MAX_BUNDLES];
     int seg_error_beat [MAX_SEG_ERRORS];
     int seg_error_count;
+    int orphan_count;
     int first_data_beat;
 
     int packet_count;
@@ -564,7 +565,13 @@ module irc_tb;
             end
         end
 
-        // one LLR packet for every data segment that holds a valid RE
+        // a data segment with no pilot segment in its slot is dealt as bubbles
+        orphan_count = 0;
+        for (int g = 0; g < segment_count; g++) begin
+            if (!seg_pilot[g] && seg_res[g] > 0 && seg_partner[g] < 0) orphan_count++;
+        end
+
+        // one LLR packet for every other data segment that holds a valid RE
         packet_count = 0;
         for (int j = 0; j < out_count; j++) begin
             if (packet_count >= MAX_PACKETS) begin
@@ -587,7 +594,7 @@ module irc_tb;
         packet = 0;
         data_with_res = 0;
         for (int g = 0; g < segment_count; g++) begin
-            if (!seg_pilot[g] && seg_res[g] > 0) begin
+            if (!seg_pilot[g] && seg_res[g] > 0 && seg_partner[g] >= 0) begin
                 data_with_res++;
                 if (packet < packet_count) begin
                     pkt_slot[packet] = seg_slot[g];
@@ -1091,7 +1098,7 @@ module irc_tb;
 
     // SEG_ERR stays set where a run never clears it
     function automatic int final_seg_err();
-        return seg_error_count > 0 ? 1 : 0;
+        return seg_error_count + orphan_count > 0 ? 1 : 0;
     endfunction
 
     task automatic stream_and_check(output int largest);
