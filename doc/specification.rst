@@ -446,6 +446,34 @@ released. The tile has four chains. The top has 32 chains, which pass through
 the tiles' chains in column order and the spine's own registers, each within
 one clock domain.
 
+The flow replaces every flop by its scan twin after floorplanning and
+stitches the chains by location after global placement. In the tile, the
+flops are cut into four vertical slabs, one for each chain, and each slab is
+walked up and down in four columns, so that every chain starts and ends near
+the spine edge. ASAP7's scan flop has only an inverted output, so each chain
+inverts at every flop. The top's chains are arranged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Content
+     - Clock
+   * - 0 to 23
+     - chain 2t takes chains 0 and 1 of tile t, and chain 2t + 1 takes its
+       chains 2 and 3, in tile order, so in column order
+     - ``core_clk``
+   * - 24 to 30
+     - the spine's ``core_clk`` flops, cut west to east into seven slabs of
+       equal count
+     - ``core_clk``
+   * - 31
+     - the ``fabric_clk`` flops of the AHB-Lite slave and the handshakes
+     - ``fabric_clk``
+
+No chain ends on the first stage of a synchronizer. The longest chains are
+the tile pairs, of about 3,500 flops.
+
 Power grid
 ----------
 

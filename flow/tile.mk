@@ -22,12 +22,18 @@ tile_openroad = TILE_BUILD=$(TILE_BUILD) DONT_USE_CELLS="$(TILE_DONT_USE)" QT_QP
 
 tile_common = flow/tile/settings.tcl flow/scripts/tile_setup.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check tile-cts tile-grt tile-route tile-final tile-views tile-cts-views FORCE
 
 tile-synth: $(TILE_BUILD)/synth.v
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-place: $(TILE_BUILD)/placed.odb $(TILE_BUILD)/reports/place_func.txt
 tile-abstract: $(TILE_BUILD)/abstract/irc_tile.lef
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-grt: $(TILE_BUILD)/grt.odb
+tile-route: $(TILE_BUILD)/routed.odb
+tile-final: $(TILE_BUILD)/final/irc_tile.gds
+tile-views: $(TILE_BUILD)/views/irc_tile.lef
+tile-cts-views: $(TILE_BUILD)/cts_views/irc_tile.lef
 
 # A stage reruns only when the content of its inputs changes. Each list of
 # inputs is hashed into a stamp, which is replaced only when the hash differs.
@@ -55,7 +61,7 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.inputs
 
 # placement and scan stitching
 $(TILE_BUILD)/placed.inputs: $(TILE_BUILD)/floorplan.odb FORCE
-	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_place.tcl constraints/irc_tile.sdc)
+	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_place.tcl flow/scripts/flow_checks.tcl constraints/irc_tile.sdc)
 
 $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/placed.inputs
 	$(call tile_openroad,place)
@@ -67,6 +73,62 @@ $(TILE_BUILD)/report.inputs: $(TILE_BUILD)/placed.odb FORCE
 $(TILE_BUILD)/reports/place_func.txt: $(TILE_BUILD)/report.inputs
 	REPORT_MODE=shift $(call tile_openroad,report,_shift)
 	REPORT_MODE=func $(call tile_openroad,report,_func)
+
+# clock tree and timing repair
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/placed.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/scripts/tile_cts.tcl constraints/irc_tile.sdc)
+
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
+	$(call tile_openroad,cts)
+
+# global route and repair on its parasitics
+$(TILE_BUILD)/grt.inputs: $(TILE_BUILD)/cts.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/tile_grt.tcl constraints/irc_tile.sdc)
+
+$(TILE_BUILD)/grt.odb: $(TILE_BUILD)/grt.inputs
+	mkdir -p $(TILE_BUILD)/reports
+	$(call tile_openroad,grt)
+
+# detailed route and fill
+$(TILE_BUILD)/routed.inputs: $(TILE_BUILD)/grt.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/tile_route.tcl)
+
+$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/routed.inputs
+	$(call tile_openroad,route)
+
+# database, netlists, parasitics and GDS
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/routed.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_final.tcl scripts/write_gds.sh)
+
+$(TILE_BUILD)/final/irc_tile.gds: $(TILE_BUILD)/final.inputs
+	$(call tile_openroad,final)
+	scripts/write_gds.sh irc_tile $(TILE_BUILD)/final/irc_tile.def $@
+
+# views of the routed tile, one session for each timing corner
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final/irc_tile.gds FORCE
+	@$(call tile_stamp,$(TILE_BUILD)/final/irc_tile.odb $(TILE_BUILD)/final/irc_tile.spef $(tile_common) flow/scripts/tile_abstract.tcl flow/scripts/tile_model.tcl constraints/irc_tile*.sdc)
+
+$(TILE_BUILD)/views/irc_tile.lef: $(TILE_BUILD)/views.inputs
+	mkdir -p $(@D)
+	for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(@D) TILE_CLOCK_TREE_BUILT=1 \
+		TILE_ABSTRACT_SOURCE=$(TILE_BUILD)/final/irc_tile.odb TILE_ABSTRACT_SPEF=$(TILE_BUILD)/final/irc_tile.spef \
+		$(call tile_openroad,model,_final_$$corner) || exit 1; \
+	done
+	VIEW_DIR=$(@D) TILE_ABSTRACT_SOURCE=$(TILE_BUILD)/final/irc_tile.odb $(call tile_openroad,abstract,_final)
+
+# views of the tile with its clock tree, so that the top can be built while
+# the tile is routed
+$(TILE_BUILD)/cts_views.inputs: $(TILE_BUILD)/cts.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_abstract.tcl flow/scripts/tile_model.tcl flow/tile/settings_cts.tcl constraints/irc_tile*.sdc)
+
+$(TILE_BUILD)/cts_views/irc_tile.lef: $(TILE_BUILD)/cts_views.inputs
+	mkdir -p $(@D)
+	for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner VIEW_DIR=$(@D) TILE_CLOCK_TREE_BUILT=1 TILE_ABSTRACT_SOURCE=$(TILE_BUILD)/cts.odb \
+		$(call tile_openroad,model,_cts_$$corner) || exit 1; \
+	done
+	VIEW_DIR=$(@D) TILE_ABSTRACT_SOURCE=$(TILE_BUILD)/cts.odb $(call tile_openroad,abstract,_cts)
 
 # abstract views for the top, one session for each timing corner
 $(TILE_BUILD)/abstract.inputs: $(TILE_ABSTRACT_SOURCE) FORCE

@@ -3,7 +3,8 @@ include flow/tile/sources.mk
 
 TOP_BUILD ?= build/top
 TOP_ORFS = $(abspath $(TOP_BUILD)/orfs)
-TOP_TILE_VIEWS ?= build/tile/abstract
+TOP_TILE_VIEWS ?= build/tile/views
+TOP_TILE_GDS ?= build/tile/final/irc_tile.gds
 TOP_SYNTH_RESULT = $(TOP_ORFS)/results/asap7/irc_top/base/1_2_yosys.v
 
 # DFFHQx4 has no scan twin, and SDF* stays out of mapping because the flow
@@ -18,18 +19,22 @@ top_orfs = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=8
 
 top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" QT_QPA_PLATFORM=offscreen \
-	/usr/bin/time -f "$(1) %e s, %M kB" -a -o $(TOP_BUILD)/logs/times.txt \
+	/usr/bin/time -f "$(1)$(2) %e s, %M kB" -a -o $(TOP_BUILD)/logs/times.txt \
 	openroad -no_init -no_splash -threads 8 -exit \
-	-log $(TOP_BUILD)/logs/$(1).log flow/scripts/top_$(1).tcl
+	-log $(TOP_BUILD)/logs/$(1)$(2).log flow/scripts/top_$(1).tcl
 
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/reports/place_summary.txt
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final/irc_top.gds
 
 # A stage reruns only when the content of its inputs changes. Each list is
 # hashed into a stamp, which is replaced only when the hash differs.
@@ -57,7 +62,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 
 # placement of the spine logic and repair
 $(TOP_BUILD)/placed.inputs: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/scripts/top_place.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
 	$(call top_openroad,place)
@@ -68,6 +73,49 @@ $(TOP_BUILD)/report.inputs: $(TOP_BUILD)/placed.odb FORCE
 
 $(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/report.inputs
 	$(call top_openroad,report)
+
+# clock tree and timing repair
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call top_openroad,cts)
+
+# global route and repair on its parasitics
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
+	$(call top_openroad,grt)
+
+# detailed route and fill
+$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route.tcl)
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
+	$(call top_openroad,route)
+
+# database, netlists, parasitics and GDS with the tile's merged in
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/routed.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) $(TOP_TILE_GDS) flow/scripts/top_final.tcl scripts/write_gds.sh)
+
+$(TOP_BUILD)/final/irc_top.gds: $(TOP_BUILD)/final.inputs
+	$(call top_openroad,final)
+	scripts/write_gds.sh irc_top $(TOP_BUILD)/final/irc_top.def $@ $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_GDS)
+
+# hand-off views: GDS, abstract, timing models at SS, TT and FF, netlist,
+# parasitics, constraints and pin order
+HANDOFF_DIR ?= build/handoff
+
+handoff: $(HANDOFF_DIR)/irc_top.lef
+
+$(HANDOFF_DIR)/irc_top.lef: $(TOP_BUILD)/final/irc_top.gds flow/scripts/top_handoff.tcl constraints/irc_top_views.sdc
+	mkdir -p $(HANDOFF_DIR)
+	for corner in ss tt ff; do \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=model VIEW_CORNER=$$corner $(call top_openroad,handoff,_$$corner) || exit 1; \
+	done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=abstract $(call top_openroad,handoff,_abstract)
+	cp $(TOP_BUILD)/final/irc_top.gds $(TOP_BUILD)/final/irc_top.v $(TOP_BUILD)/final/irc_top.spef $(HANDOFF_DIR)/
 
 # floorplan targets on the placed top
 top-check: $(TOP_BUILD)/placed.odb

@@ -9,7 +9,7 @@ fail() {
     exit 1
 }
 
-for tool in iverilog vvp; do
+for tool in yosys iverilog vvp timeout; do
     command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
@@ -17,28 +17,61 @@ rtl_dir=$(realpath -m "${1:-$root/rtl}")
 bench=$root/tests/xcheck_tb.sv
 clock_gate_model=$root/tb/models/ICGx1_ASAP7_75t_R.v
 
-for file in "$rtl_dir/irc_top.sv" "$bench" "$clock_gate_model"; do
+for file in "$rtl_dir/irc_top.sv" "$rtl_dir/irc_tile.sv" "$bench" "$clock_gate_model"; do
     [ -f "$file" ] || fail "$file not found"
 done
 
 build_dir=$(realpath -m "${2:-$root/build/xcheck}")
 mkdir -p "$build_dir" || fail "cannot create $build_dir"
-rm -f "$build_dir/xcheck.vvp" "$build_dir/compile.log" "$build_dir/run.log"
+netlist=$build_dir/irc_top_elab.v
+rm -f "$netlist" "$build_dir/xcheck.vvp" "$build_dir"/{elaborate,compile,run}.log
+
+# elaborate
+# Icarus cannot compile several of the RTL's SystemVerilog constructs, so
+# the RTL is elaborated by Yosys into plain Verilog first. No opt pass,
+# setundef or dffinit is run and write_verilog gets no -siminit, because
+# these fold x ? a : b or give undriven nets and unreset registers a value,
+# which would hide the unknowns this check looks for. bwmuxmap is needed
+# because write_verilog cannot print $bwmux.
+rtl_files=("$rtl_dir"/*.sv)
+start=$SECONDS
+timeout 600 yosys -p "
+    read_verilog -lib $clock_gate_model
+    read_slang --threads 2 --keep-hierarchy --ignore-assertions --top irc_top ${rtl_files[*]}
+    hierarchy -check -top irc_top
+    bwmuxmap
+    write_verilog -noattr $netlist
+" > "$build_dir/elaborate.log" 2>&1
+status=$?
+if [ $status -ne 0 ]; then
+    grep -i -m 20 "error" "$build_dir/elaborate.log"
+    tail -n 5 "$build_dir/elaborate.log"
+    [ $status -eq 124 ] && fail "yosys time-out"
+    fail "yosys exit status $status"
+fi
+grep -q "^module irc_top(" "$netlist" || fail "no irc_top in $netlist"
+echo "xcheck: elaborated $rtl_dir in $((SECONDS - start)) s"
 
 # compile
-iverilog -g2012 -s xcheck_tb -I "$rtl_dir" -o "$build_dir/xcheck.vvp" \
-    "$clock_gate_model" "$rtl_dir"/*.sv "$bench" > "$build_dir/compile.log" 2>&1
+# The bench goes first, so that its timescale also applies to the netlist.
+start=$SECONDS
+timeout 600 iverilog -g2012 -s xcheck_tb -o "$build_dir/xcheck.vvp" \
+    "$bench" "$clock_gate_model" "$netlist" > "$build_dir/compile.log" 2>&1
 status=$?
-head -n 60 "$build_dir/compile.log"
+head -n 40 "$build_dir/compile.log"
+[ $status -eq 124 ] && fail "iverilog time-out"
 [ $status -eq 0 ] || fail "compile error, iverilog exit status $status"
 [ -f "$build_dir/xcheck.vvp" ] || fail "no simulation image"
+echo "xcheck: compiled in $((SECONDS - start)) s"
 
 # simulate
-timeout 1800 vvp -n "$build_dir/xcheck.vvp" > "$build_dir/run.log" 2>&1
+start=$SECONDS
+timeout 600 vvp -n "$build_dir/xcheck.vvp" > "$build_dir/run.log" 2>&1
 status=$?
+echo "xcheck: simulated in $((SECONDS - start)) s"
 cat "$build_dir/run.log"
+[ $status -eq 124 ] && fail "vvp time-out"
 [ $status -eq 0 ] || fail "vvp exit status $status"
-grep -q '^FAIL' "$build_dir/run.log" && fail "unknown control output"
-grep -q '^XCHECK PASS' "$build_dir/run.log" || fail "no result line"
-
-echo "PASS xcheck"
+grep -q "^FAIL" "$build_dir/run.log" && fail "unknown output or bench error, see $build_dir/run.log"
+grep -q "^XCHECK PASS" "$build_dir/run.log" || fail "no result line"
+exit 0

@@ -3,7 +3,9 @@ design = "designs/irc_tile.json"
 
 [files]
 synth = "build/tile/synth.v"
-odb = "build/tile/placed.odb"
+odb = "build/tile/final/irc_tile.odb"
+def = "build/tile/final/irc_tile.def"
+gds = "build/tile/final/irc_tile.gds"
 
 [[mode]]
 name = "func"

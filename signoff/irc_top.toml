@@ -1,9 +1,15 @@
 include = "signoff/irc_top.limits.toml"
 design = "designs/irc_top.json"
 
+# CI times the top against the placed tile's views: -D tile_views=build/tile/abstract
+[vars]
+tile_views = "build/tile/views"
+
 [files]
 synth = "build/top/synth.v"
-odb = "build/top/placed.odb"
+odb = "build/top/final/irc_top.odb"
+def = "build/top/final/irc_top.def"
+gds = "build/top/final/irc_top.gds"
 
 [[mode]]
 name = "func"
@@ -13,11 +19,12 @@ sdc = ["constraints/irc_top.sdc"]
 name = "shift"
 sdc = ["constraints/irc_top_shift.sdc"]
 
-# views of the placed tile until the tile is routed
+# views of the routed tile
 [[macro]]
 name = "irc_tile"
-lef = "build/tile/abstract/irc_tile.lef"
-lib = { slow = "build/tile/abstract/irc_tile_ss.lib", typical = "build/tile/abstract/irc_tile_tt.lib", fast = "build/tile/abstract/irc_tile_ff.lib" }
+lef = "$tile_views/irc_tile.lef"
+lib = { slow = "$tile_views/irc_tile_ss.lib", typical = "$tile_views/irc_tile_tt.lib", fast = "$tile_views/irc_tile_ff.lib" }
+gds = "build/tile/final/irc_tile.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,15 +13,44 @@ proc read_sdc_checked {path} {
 }
 
 # endpoints, macros and supplies after placement
-proc check_placed_design {} {
+proc check_placed_design {{async_inputs {}}} {
     set block [ord::get_db_block]
 
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock
     set log [sta::redirect_string_end]
     puts -nonewline $log
-    if {[regexp {unconstrained endpoints|not clocked|no clock} $log]} {
-        error "unconstrained or unclocked endpoints after placement"
+    if {[regexp {not clocked|no clock} $log]} {
+        error "unclocked registers after placement"
+    }
+
+    # An asynchronous reset pin has no input delay, so the first stage of its
+    # synchronizer is listed as unconstrained although set_max_delay bounds
+    # it. Such an endpoint counts only when something else reaches it too.
+    set unconstrained 0
+    if {[regexp {unconstrained endpoints} $log]} {
+        if {![regexp {unconstrained endpoints.\n((?:  \S+\n?)+)} $log -> listed]} {
+            error "the unconstrained endpoints could not be read from check_setup"
+        }
+        foreach name $listed {
+            set starts {}
+            foreach object [get_fanin -to [get_pins $name] -startpoints_only -flat] {
+                lappend starts [get_full_name $object]
+            }
+            if {[llength $starts] == 0} {
+                set starts [list "no startpoint"]
+            }
+            foreach start $starts {
+                if {$start ni $async_inputs} {
+                    puts "unconstrained endpoint: $name (from $start)"
+                    incr unconstrained
+                    break
+                }
+            }
+        }
+    }
+    if {$unconstrained} {
+        error "$unconstrained unconstrained endpoints after placement"
     }
 
     set die [$block getDieArea]

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] tile_setup.tcl]
 set build_dir $::env(TILE_BUILD)
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/abstract"}]
 
 read_db $::env(TILE_ABSTRACT_SOURCE)
-file mkdir $build_dir/abstract
-write_abstract_lef -bloat_occupied_layers $build_dir/abstract/irc_tile.lef
+file mkdir $view_dir
+write_abstract_lef -bloat_occupied_layers $view_dir/irc_tile.lef

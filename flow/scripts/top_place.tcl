@@ -19,6 +19,269 @@ buffer_ports
 # congestion is judged from the global route in the reports instead.
 global_placement -timing_driven -density $place_density
 
+# scan chains
+# Chains 0 to 23 each pass through two chains of one tile, numbered in column
+# order. The spine's compute-clock flops make the next chains and the
+# fabric-clock flops the last one, so that no chain mixes clock domains.
+# Every link is timed at the functional clock too, because the tile's timing
+# view has no scan enable, so every chain runs from its west pins along the
+# spine and back through flops that lie at most a bin apart.
+set block [ord::get_db_block]
+
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc connect_port {block port net} {
+    set bterm [$block findBTerm $port]
+    set constant [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    remove_dangling_tie $constant
+}
+
+proc connect_pin {iterm net} {
+    set constant [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    remove_dangling_tie $constant
+}
+
+# a constant left without loads goes, with the buffers and ties that drove it
+proc remove_dangling_tie {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        odb::dbNet_destroy $net
+        return
+    }
+    if {[llength $iterms] > 1} {
+        return
+    }
+    set driver [[lindex $iterms 0] getInst]
+    if {![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_dangling_tie $input
+    }
+}
+
+proc input_net {block port} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+
+# tiles by index, and spine flops by clock domain
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master && [regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+        dict set tiles $index $inst
+    }
+}
+set tile_count [dict size $tiles]
+
+set domains {core_clk {} fabric_clk {}}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set source [clock_source [$inst findITerm CLK]]
+        if {![dict exists $domains $source]} {
+            error "scan flop [$inst getName] is clocked from '$source'"
+        }
+        lassign [$inst getLocation] x y
+        dict lappend domains $source [list $x $y $inst]
+    }
+}
+
+# spine flops in bins along the strip
+set bin_width [expr {round($scan_bin_width * $dbu)}]
+set bins {}
+foreach entry [lsort -integer -index 0 [dict get $domains core_clk]] {
+    dict lappend bins [expr {[lindex $entry 0] / $bin_width}] $entry
+}
+set bin_count [expr {[tcl::mathfunc::max {*}[dict keys $bins]] + 1}]
+
+# chains through the tiles
+# Each takes two flops of every bin west of its tile, one on the way out and
+# one on the way back.
+set chains {}
+for {set tile 0} {$tile < $tile_count} {incr tile} {
+    set inst [dict get $tiles $tile]
+    set box [$inst getBBox]
+    set turn [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set half 0} {$half < $tile_chains / $tile_chains_per_chain} {incr half} {
+        set chain [expr {$tile * $tile_chains / $tile_chains_per_chain + $half}]
+        set out {}
+        set back {}
+        for {set bin 0} {$bin < $bin_count && ($bin + 1) * $bin_width <= $turn} {incr bin} {
+            if {![dict exists $bins $bin] || [llength [dict get $bins $bin]] < 2} {
+                continue
+            }
+            set members [dict get $bins $bin]
+            lappend out [list flop [lindex $members 0 2]]
+            lappend back [list flop [lindex $members 1 2]]
+            dict set bins $bin [lrange $members 2 end]
+        }
+        set parts {}
+        for {set part 0} {$part < $tile_chains_per_chain} {incr part} {
+            lappend parts [list tile $inst [expr {$half * $tile_chains_per_chain + $part}]]
+        }
+        dict set chains $chain [concat $out $parts [lreverse $back]]
+    }
+}
+set first_spine_chain [expr {$tile_count * $tile_chains / $tile_chains_per_chain}]
+
+# chains through the spine
+# The other compute-clock flops are dealt round the remaining chains in order
+# along the strip, and each chain takes every other one of its flops on the
+# way out and the rest on the way back. The fabric-clock chain is built alike.
+set remaining {}
+dict for {bin members} $bins {
+    lappend remaining {*}$members
+}
+set remaining [lsort -integer -index 0 $remaining]
+set spine_chains [expr {$scan_chains - 1 - $first_spine_chain}]
+set dealt {}
+set position 0
+foreach entry $remaining {
+    dict lappend dealt [expr {$first_spine_chain + $position % $spine_chains}] [lindex $entry 2]
+    incr position
+}
+dict set dealt [expr {$scan_chains - 1}] [lmap entry [lsort -integer -index 0 [dict get $domains fabric_clk]] { lindex $entry 2 }]
+dict for {chain members} $dealt {
+    set out {}
+    set back {}
+    set position 0
+    foreach inst $members {
+        if {$position % 2 == 0} {
+            lappend out [list flop $inst]
+        } else {
+            lappend back [list flop $inst]
+        }
+        incr position
+    }
+    dict set chains $chain [concat $out [lreverse $back]]
+}
+
+# stitching
+set chain_report [open $build_dir/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set elements [dict get $chains $chain]
+
+    # a synchronizer's first stage never ends a chain
+    set last [lindex $elements end]
+    if {[lindex $last 0] eq "flop" && [string match *stage1* [[lindex $last 1] getName]]} {
+        set elements [linsert [lrange $elements 0 end-2] end $last [lindex $elements end-1]]
+    }
+
+    set previous [input_net $block "scan_in\[$chain\]"]
+    set flops 0
+    set tile_names {}
+    set longest 0
+    set previous_point [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set previous_point [list [$previous_point xMin] [$previous_point yMin]]
+    foreach element $elements {
+        lassign $element kind inst index
+        if {$kind eq "flop"} {
+            connect_pin [$inst findITerm SI] $previous
+            set previous [output_net $block [$inst findITerm QN] "scan_chain${chain}_[$inst getName]"]
+            set point [$inst getLocation]
+            incr flops
+        } else {
+            connect_pin [$inst findITerm "scan_in\[$index\]"] $previous
+            set previous [output_net $block [$inst findITerm "scan_out\[$index\]"] "scan_chain${chain}_[$inst getName]_$index"]
+            set box [[$inst findITerm "scan_in\[$index\]"] getBBox]
+            set point [list [$box xMin] [$box yMin]]
+            lappend tile_names "[$inst getName]/$index"
+        }
+        set length [expr {abs([lindex $point 0] - [lindex $previous_point 0]) + abs([lindex $point 1] - [lindex $previous_point 1])}]
+        set longest [expr {max($longest, $length)}]
+        set previous_point $point
+    }
+    connect_port $block "scan_out\[$chain\]" $previous
+    puts $chain_report [format "chain %d: %d spine flops, tile chains {%s}, longest link %.1f um" \
+        $chain $flops [join $tile_names " "] [expr {double($longest) / $dbu}]]
+}
+close $chain_report
+
+# port buffers, so that repair can drive the chains' long links
+set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set core_west [[$block getCoreArea] xMin]
+foreach {direction ports} {input scan_in output scan_out} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set bterm [$block findBTerm "$ports\[$chain\]"]
+        set outer [$bterm getNet]
+        set inner [odb::dbNet_create $block "scan_${direction}_buffered_$chain"]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$chain"]
+        if {$direction eq "input"} {
+            foreach iterm [$outer getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $inner
+        }
+        $buffer setLocation $core_west [[$bterm getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+    }
+}
+puts "scan chains: $scan_chains, spine flops core [llength [dict get $domains core_clk]], fabric [llength [dict get $domains fabric_clk]]"
+
 # electrical repair and legalization
 # The functional SDC holds scan_en and test_mode by case analysis, and repair
 # leaves a constant net alone. They are freed here, so that scan_en gets its
@@ -26,6 +289,41 @@ global_placement -timing_driven -density $place_density
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+
+# LLR port drivers
+# The LLR pins lie on the south edge, beyond the south row of tiles, where no
+# buffer can stand. Each port's buffer is made strong and moved to the
+# spine's south edge above its pin, so that it alone drives the wire over the
+# tile, and the register's own driver sees a short wire.
+set spine_south 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master && [$inst getOrient] eq "MX"} {
+        set spine_south [expr {max($spine_south, [[$inst getBBox] yMax])}]
+    }
+}
+set spine_south [expr {$spine_south + round($tile_halo * $dbu)}]
+set llr_buffer_master [[ord::get_db] findMaster $llr_port_buffer]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match llr_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "[$bterm getName] has no port buffer"
+    }
+    $driver swapMaster $llr_buffer_master
+    set box [$bterm getBBox]
+    $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $spine_south
+    incr moved
+}
+puts "LLR port buffers moved to the spine's south edge: $moved"
+estimate_parasitics -placement
 
 # setup repair of the port and select paths that placement leaves long, with
 # the test ports held again as in functional mode
@@ -39,5 +337,6 @@ optimize_mirroring
 # supplies of the buffers added by repair
 global_connect
 check_placement -verbose
+check_placed_design $async_reset_ports
 
 write_db $build_dir/placed.odb

@@ -41,3 +41,4 @@ set min_routing_layer M2
 set max_routing_layer M5
 set clock_routing_layers M4-M5
 set dont_use $::env(DONT_USE_CELLS)
+

@@ -66,3 +66,16 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
 set dont_use $::env(DONT_USE_CELLS)
+
+# scan chains: two tile chains each through the tiles, then the spine's
+set scan_chains 32
+set tile_chains 4
+set tile_chains_per_chain 2
+set scan_bin_width 40.0
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
+# flow checks: resets asynchronous at their pins, bounded by set_max_delay
+set async_reset_ports {core_rst_n fabric_rst_n}
+
+# LLR port buffers, at the spine's south edge
+set llr_port_buffer BUFx12f_ASAP7_75t_R

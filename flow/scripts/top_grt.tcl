@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] .. top settings_cts.tcl]
+source [file join [file dirname [info script]] .. top settings_route.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+
+define_corners ss ff
+read_corner_libraries ss SS
+read_corner_libraries ff FF
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc_checked constraints/irc_top.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+read_parasitics_setup
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+
+# Low layers are derated most, because the cells' pins and the M1 and M2
+# rails crowd them. M6 and M7 carry the buses over the tiles.
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build_dir/grt.odb
