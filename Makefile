@@ -108,8 +108,8 @@ signoff-own-fault:
 	scripts/own/fault.sh
 
 # scan shift simulation of every chain, tile then top
-SCAN_TILE_DB ?= build/tile/final.odb
-SCAN_TOP_DB ?= build/top/final.odb
+SCAN_TILE_DB ?= build/tile/final/irc_tile.odb
+SCAN_TOP_DB ?= build/top/final/irc_top.odb
 
 .PHONY: scan-shift scan-shift-fault
 

@@ -413,6 +413,20 @@ tile's internal insertion delay, so that the compute-clock skew across the
 hierarchy stays within 100 ps. ``fabric_clk`` serves only the AHB-Lite slave
 and its registers at the west end.
 
+Each level's tree is built by OpenROAD's tree builder after placement, from
+BUFx4 to BUFx24 LVT buffers, with clock wires estimated on M5 in the tile
+and M6 at the top. The top is built against the timing views of the tile
+with its own tree, whose ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs give the tile's insertion delay (224 to 306 ps at SS), and the builder
+delays the top's register tree to match it. The tree builder puts clock
+gates and tiles on a tree of their own, and balances the branches behind
+small and large gates only coarsely. In the tile the registers' late
+arrivals at SS spread from 300 to 359 ps. At the top the gated registers
+arrive up to 190 ps before the ungated ones, which the builder delayed by 17
+buffers to the tiles' insertion delay (run top_place_04 and its clock tree
+stage). The skew across the hierarchy is measured on the flat design by the
+project's own script.
+
 Configuration crosses from ``fabric_clk`` to ``core_clk`` by a four-phase
 handshake, and status crosses back by another. In each handshake the
 source's data register is never reset, and the destination's acknowledge

@@ -76,7 +76,7 @@ $(TILE_BUILD)/reports/place_func.txt: $(TILE_BUILD)/report.inputs
 
 # clock tree and timing repair
 $(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/placed.odb FORCE
-	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/scripts/tile_cts.tcl constraints/irc_tile.sdc)
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/tile_cts.tcl constraints/irc_tile.sdc)
 
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 	$(call tile_openroad,cts)
@@ -96,8 +96,15 @@ $(TILE_BUILD)/routed.inputs: $(TILE_BUILD)/grt.odb FORCE
 $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/routed.inputs
 	$(call tile_openroad,route)
 
+# repairs on the routed database
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb FORCE
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/tile_eco.tcl)
+
+$(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
+	$(call tile_openroad,eco)
+
 # database, netlists, parasitics and GDS
-$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/routed.odb FORCE
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/eco.odb FORCE
 	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_final.tcl scripts/write_gds.sh)
 
 $(TILE_BUILD)/final/irc_tile.gds: $(TILE_BUILD)/final.inputs

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow at the named commit's inputs. Timing is at
 SS with 5% derates and 30 ps of setup uncertainty, and hold at FF with 10 ps,
-both with ideal clocks and estimated wires until the clock tree exists.
+both with ideal clocks and estimated wires until the clock tree exists, and
+with propagated clocks after it.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +72,60 @@ both with ideal clocks and estimated wires until the clock tree exists.
      - none
      - not run
      - 54,683, 8,138 um2 (spine)
+   * - tile_cts_01, first
+     - irc_tile
+     - clock tree
+     - -20.7
+     - -542
+     - +18.5
+     - not run
+     - not run
+     - 70,075 cells, +8.9% area (10,153 hold buffers)
+   * - tile_cts_01, second
+     - irc_tile
+     - clock tree
+     - -20.9
+     - -85
+     - +9.3
+     - not run
+     - not run
+     - 64,558 cells, +4.1% area (3,576 hold buffers)
+   * - tile_grt_01
+     - irc_tile
+     - global route
+     - -43.3
+     - -410
+     - +9.3
+     - none
+     - not run
+     - M2 61.8%, M3 40.4%, M4 27.3%, M5 4.2%
+   * - top_place_04
+     - irc_top
+     - placement
+     - -223.0
+     - -5,234
+     - +1.9
+     - none
+     - not run
+     - 54,802, 8,138 um2 (spine)
+   * - top_cts_01
+     - irc_top
+     - clock tree, then global route (stopped)
+     - -54.1 (tree), -385.1 (global route)
+     - -100.5 (tree)
+     - -103.9 (tree), -317.1 (global route)
+     - none
+     - not run
+     - latency about 1,006 ps at SS
+   * - tile_route_01
+     - irc_tile
+     - detailed route (database lost in fill)
+     - not read
+     - not read
+     - not read
+     - none
+     - 0 (router)
+     - 269,290 um of wire, 679,711 vias
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1".

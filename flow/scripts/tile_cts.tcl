@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] tile_setup.tcl]
 source [file join [file dirname [info script]] .. tile settings_cts.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
 set build_dir $::env(TILE_BUILD)
 
 define_corners ss ff
@@ -21,6 +22,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+join_open_clock_pins [ord::get_db_block]
 set_propagated_clock [all_clocks]
 detailed_placement
 

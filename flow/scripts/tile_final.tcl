@@ -3,7 +3,7 @@ set build_dir $::env(TILE_BUILD)
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

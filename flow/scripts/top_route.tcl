@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 
+set_thread_count $route_threads
 read_db $build_dir/grt.odb
 if {![grt::have_routes]} {
     error "grt.odb holds no global routes"
@@ -10,10 +11,5 @@ if {![grt::have_routes]} {
 # detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 write_db $build_dir/routed.odb
