@@ -97,7 +97,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 
 # database, netlists, parasitics and GDS with the tile's merged in
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/routed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) $(TOP_TILE_GDS) flow/scripts/top_final.tcl scripts/write_gds.sh)
+	@$(call top_stamp,$< $(top_common) $(top_views) $(TOP_TILE_GDS) flow/top/settings_route.tcl flow/scripts/top_final.tcl scripts/write_gds.sh)
 
 $(TOP_BUILD)/final/irc_top.gds: $(TOP_BUILD)/final.inputs
 	$(call top_openroad,final)

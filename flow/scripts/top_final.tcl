@@ -1,8 +1,14 @@
 source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] .. top settings_route.tcl]
 set final_dir $build_dir/final
 file mkdir $final_dir
 
 read_db $build_dir/routed.odb
+
+# fill, in both Vt flavours so that every row's implant stays continuous
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
