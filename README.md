@@ -9,73 +9,80 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top placed, twelve tiles (run top_place_03)](runs/top_place.png)
+![irc_top placed, twelve tiles and the spine (run top_place_04)](runs/top_place_04.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL,
-the reference model and the testbench are complete, and both levels have been
-placed. Clock trees, routing, GDS and the full `signoff` run are open.
+The design is **not signed off**. The RTL, the reference model, the testbench
+and the flow through clock trees, routing, GDS and views exist for both
+levels. The tile has been routed once without router markers; the top has a
+clock tree but has not been routed, and no full `signoff` run has been made
+at either level. What follows says which figures come from which run.
 
 ## Targets and results
 
-Figures come from commit `cc1093d` and the runs named. Timing is after
-placement with ideal clocks and estimated wires.
+Figures come from commit `d7a4979` (RTL and bench of commit `db87152`,
+unchanged since) and the runs named; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -15.1 ps (within 5% of the period) | run tile_place_02 |
-| compute clock at SS, top | 1.0 GHz | WNS -137.9 ps, 4 endpoints (two LLR ports) | run top_place_03 |
-| hold at FF | no violation | tile -6.0 ps, top +14.2 ps, before hold repair | same runs |
-| fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns, met | run top_place_03 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -20.9 ps after the clock tree, -43.3 ps at global route | runs tile_cts_01, tile_grt_01 |
+| compute clock at SS, top | 1.0 GHz | WNS -54.1 ps after the clock tree; -385.1 ps at global route | run top_cts_01 |
+| hold at FF | no violation | tile +9.3 ps after repair; top -103.9 ps (9,206 endpoints under margin) | runs tile_cts_01, top_cts_01 |
+| fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
-| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; met but for two llr_tdata bits (-137.9 ps) | run top_place_03 |
+| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; the LLR data ports miss at placement (-223.0 ps) | run top_place_04 |
+| compute-clock skew across the hierarchy | 100 ps | not met: top registers arrive 1,006 ps after the pin on average, gated ones up to 190 ps earlier | run top_cts_01 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | 0% (LVT 31%, RVT 69% at the top) | run top_place_03 |
-| placed cells | about 402,000 | about 762,000 (12 x 58,979 + 54,683) | runs tile_place_02, top_place_03 |
-| compute-clock skew across the hierarchy | 100 ps | not measured: no clock tree yet | |
-| static IR drop | 3% per rail (1% tile, 2% top) | not measured: no power analysis yet | |
-| bench | every run passes | 10 of 10, about 25 s | `signoff run --only bench`, both levels |
-| coverage | 90% of lines and branches | passed | `signoff run --only coverage`, top |
-| mutants | 26 of 30, 14 of 20 in control logic | top 28 of 30 and 20 of 20; tile 27 of 30 and 19 of 20 | `make ci` |
-| four-state reset check | no unknown control output | fails: Icarus cannot compile the design as written | `make xcheck` |
+| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases |
+| placed cells | about 402,000 | 762,405 (12 x 58,979 + 54,657) | same |
+| channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | same |
+| static IR drop | 3% per rail (1% tile, 2% top) | not measured: no sign-off run yet | |
+| bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
+| mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
+| four-state reset check | no unknown control output | passes | `make xcheck` |
+| scan shift | every chain flushes | tile 4 and top 32 chains pass on the placed databases | `make scan-shift` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual (doc/), the design-review
-table with the second review's cases, the C reference model with its
-double-precision check, the complete RTL at twelve tiles, unit tests of every
-unit against the model, the self-checking top-level bench with ten runs,
-constraints for both levels and both modes, the tile flow to placement with
-its abstract views and floorplan check, the top flow to placement with its
-floorplan check, and CI with the function checks of both levels, the tile
-flow and `signoff run --early` on both levels.
+Closed: the specification, interface manual, design-review table and
+verification notes (doc/); the C reference model with its double-precision
+check; the complete RTL at twelve tiles; unit tests of every unit against the
+model; the self-checking top-level bench; coverage above 90% at both levels
+and the mutant quotas, in CI; the four-state reset check; constraints for
+both levels and both modes; the flow stages from synthesis to GDS and views
+for both levels (`make tile-final tile-views`, `make top-final handoff`); the
+top's 32 scan chains and the scan shift simulation; the own checks of flat
+timing, skew, SLVT share, channels, outline, cell count and summed IR drop
+(`make signoff-own`); and CI.
 
 Open:
 
-- Size. The tile synthesizes to about 59,000 cells against the planned
-  24,000 and the spine to about 54,000 against 18,000, so even at the
-  smallest tile count of 12 the block holds about 762,000 cells against the
-  planned 402,000 (the specification, section Size and tile count).
-- Top timing at placement misses by 138 ps on two LLR data ports, whose
-  output register sits 110 um from its pins behind a weak inverter (run
-  top_place_03). The spine's chains are not stitched yet, so the flow's
-  endpoint check runs on the tile only.
-- The four-state reset check (`make xcheck`) fails at compile: Icarus cannot
-  read the unpacked array parameters of `irc_whiten` and four other
-  constructs, and its compile of the per-bit multiplier takes over half an
-  hour. With those rewritten in a scratch copy it passed once the LLR output
-  register gained its reset, which is now in the RTL.
-- Surviving mutants: two at the top that change no output (an inverted clock
-  on one factor-bank gate, and a pivot word rewritten before its only read),
-  and at the tile three over all modules and one in control logic that have
-  no test yet.
-- The tile's placed views are estimates: no clock tree, no routing. Scan
-  chains are stitched in the tile only.
-- Clock trees, top scan stitching, routing, GDS, hand-off views, power and IR
-  drop, and `make signoff` have not been run, so no sign-off check beyond the
-  function group and `--early` has a result. The scan shift simulation, flat
-  timing across the hierarchy and the own checks of skew, SLVT share, channel
-  widths and IR drop are not written yet.
+- Sign-off. No full `signoff run` has been made at either level, so
+  `signoff/pending` does not exist yet. `make signoff` builds both levels and
+  runs every check and the own scripts.
+- Tile routing. The first route reached zero router markers in 2 h 38 min on
+  8 threads but its database was lost in filler placement (run
+  tile_route_01). The stage is fixed and runs again.
+- Top clock tree. The tree builder balances the tiles' pins and the clock
+  gates on one tree and delays the ungated registers to the tiles' insertion
+  delay, but not the registers behind the gates; the latency is about 1 ns
+  and hold misses by 104 ps after repair (run top_cts_01). The top is not
+  routed. A designed trunk to the spine's centre and balanced gated branches
+  are the next work.
+- LLR data ports miss at the top's placement (run top_place_04): the port
+  buffers are moved after electrical repair, which must come first.
+- Size. The tile has about 59,000 placed cells against the planned 24,000
+  and the spine about 55,000 against 18,000, so the block holds about
+  762,000 cells against the planned 402,000 at the smallest tile count of 12
+  (the specification, section Size and tile count).
+- The tree builder dropped one clock gate's CLK pin in the tile in every
+  trial. The clock tree stage joins such pins again, and a repair stage on
+  the routed database does too.
+- Five mutants survive, each traced as unobservable at the outputs; the
+  bench's weaknesses are listed in doc/verification.rst, as is a reset
+  weakness of the AHB-Lite slave's data-phase register.
+- No locked limit was found to misstate the requirements.
 
 ## Building and testing
 
@@ -85,13 +92,16 @@ The test command, run by CI, is:
 
 It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
-lock,design,bench,coverage,mutants` at the top, without coverage at the
-tile), and the tile flow through placement with its floorplan check,
-`signoff run --early` on the placed tile and on the top's synthesized
-netlist. It takes about 25 minutes on this machine, more than the 20 aimed
-at, because of the two mutant runs. Other targets: `make unit` (unit tests
-against the model), `make bench` (the ten bench runs), `make tile-place`,
-`make top-place`.
+lock,design,bench,coverage,mutants`), and the tile flow through placement
+with its floorplan check, `signoff run --early` on the placed tile and on the
+top's synthesized netlist. It takes about 35 minutes on this machine, more
+than the 20 aimed at, because of the two mutant runs.
+
+Other targets: `make unit`, `make bench`, `make xcheck` (and
+`xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
+`make top-place`, `make top-final handoff`, `make scan-shift`,
+`make signoff-own`, and `make signoff`, which rebuilds both levels from a
+clean checkout to GDS and runs `signoff` and the own checks.
 
 Tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
@@ -101,13 +111,13 @@ read_slang, Verilator, Icarus Verilog, KLayout, gcc and make.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface manual, design review |
+| doc/ | specification, interface manual, design review, verification |
 | model/ | C reference model, double-precision check, vector generator |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, unit tests, a behavioural clock-gate model for own simulations |
-| tests/cases/ | bench scenarios and flow fault inputs |
+| tb/ | top-level testbench, unit tests, scan shift testbench, a behavioural clock-gate model for own simulations |
+| tests/ | bench scenarios, the four-state check's bench and fault inputs of the own checks |
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS settings and the OpenROAD stages of both levels |
 | signoff/, designs/ | sign-off configurations and design descriptions |
 | runs/ | table of runs, run records and layout pictures |
-| scripts/ | bench and unit-test runners, floorplan checks |
+| scripts/ | bench and unit-test runners, floorplan checks, GDS writer, scan shift simulation, own checks |
