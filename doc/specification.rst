@@ -421,10 +421,11 @@ arcs give the tile's insertion delay (224 to 306 ps at SS), and the builder
 delays the top's register tree to match it. The tree builder puts clock
 gates and tiles on a tree of their own, and balances the branches behind
 small and large gates only coarsely. In the tile the registers' late
-arrivals at SS spread from 300 to 359 ps. At the top the gated registers
-arrive up to 190 ps before the ungated ones, which the builder delayed by 17
-buffers to the tiles' insertion delay (run top_place_04 and its clock tree
-stage). The skew across the hierarchy is measured on the flat design by the
+arrivals at SS spread from 300 to 359 ps. At the top the ungated registers
+arrive at 1,006 ps on average at SS, because the clock crosses the strip
+from the west pin and the builder delays them by 17 buffers to the tiles'
+insertion delay, and the registers behind most gates arrive within 60 ps
+after them (runs top_place_04 and top_cts_01). The skew across the hierarchy is measured on the flat design by the
 project's own script.
 
 Configuration crosses from ``fabric_clk`` to ``core_clk`` by a four-phase

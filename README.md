@@ -30,7 +30,7 @@ unchanged since) and the runs named; the run records are in `runs/`.
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; the LLR data ports miss at placement (-223.0 ps) | run top_place_04 |
-| compute-clock skew across the hierarchy | 100 ps | not met: top registers arrive 1,006 ps after the pin on average, gated ones up to 190 ps earlier | run top_cts_01 |
+| compute-clock skew across the hierarchy | 100 ps | not measured on the flat design yet; at the top alone, registers arrive 1,006 ps after the pin on average at SS, and a hold pair on different branches differs by 187 ps at FF | run top_cts_01 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
 | SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases |
@@ -64,12 +64,12 @@ Open:
 - Tile routing. The first route reached zero router markers in 2 h 38 min on
   8 threads but its database was lost in filler placement (run
   tile_route_01). The stage is fixed and runs again.
-- Top clock tree. The tree builder balances the tiles' pins and the clock
-  gates on one tree and delays the ungated registers to the tiles' insertion
-  delay, but not the registers behind the gates; the latency is about 1 ns
-  and hold misses by 104 ps after repair (run top_cts_01). The top is not
-  routed. A designed trunk to the spine's centre and balanced gated branches
-  are the next work.
+- Top clock tree. The tree builder's latency is about 1 ns, because the
+  clock crosses the strip from the west pin and the register tree is delayed
+  to the tiles' insertion delay, so the 5% derates cost up to 100 ps between
+  branches and hold misses by 104 ps after repair (run top_cts_01). The top
+  is not routed. A designed trunk to the spine's centre on M7 with a
+  balanced spine tree is the next work.
 - LLR data ports miss at the top's placement (run top_place_04): the port
   buffers are moved after electrical repair, which must come first.
 - Size. The tile has about 59,000 placed cells against the planned 24,000
