@@ -282,19 +282,12 @@ foreach {direction ports} {input scan_in output scan_out} {
 }
 puts "scan chains: $scan_chains, spine flops core [llength [dict get $domains core_clk]], fabric [llength [dict get $domains fabric_clk]]"
 
-# electrical repair and legalization
-# The functional SDC holds scan_en and test_mode by case analysis, and repair
-# leaves a constant net alone. They are freed here, so that scan_en gets its
-# buffer tree. Sign-off sets them in every mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-
 # LLR port drivers
 # The LLR pins lie on the south edge, beyond the south row of tiles, where no
 # buffer can stand. Each port's buffer is made strong and moved to the
 # spine's south edge above its pin, so that it alone drives the wire over the
-# tile, and the register's own driver sees a short wire.
+# tile, and the register's own driver sees a short wire. This comes ahead of
+# electrical repair, which then sizes that driver for its new wire.
 set spine_south 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_master && [$inst getOrient] eq "MX"} {
@@ -323,7 +316,14 @@ foreach bterm [$block getBTerms] {
     incr moved
 }
 puts "LLR port buffers moved to the spine's south edge: $moved"
+
+# electrical repair and legalization
+# The functional SDC holds scan_en and test_mode by case analysis, and repair
+# leaves a constant net alone. They are freed here, so that scan_en gets its
+# buffer tree. Sign-off sets them in every mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+repair_design
 
 # setup repair of the port and select paths that placement leaves long, with
 # the test ports held again as in functional mode
