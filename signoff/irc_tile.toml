@@ -1,6 +1,9 @@
 include = "signoff/irc_tile.limits.toml"
 design = "designs/irc_tile.json"
 
+# a partition of about 65,000 cells: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/tile/synth.v"
 odb = "build/tile/final/irc_tile.odb"

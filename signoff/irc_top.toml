@@ -1,6 +1,9 @@
 include = "signoff/irc_top.limits.toml"
 design = "designs/irc_top.json"
 
+# twelve partitions and the spine: every tool gets four times its usual time
+patience = 4
+
 # CI times the top against the placed tile's views: -D tile_views=build/tile/abstract
 [vars]
 tile_views = "build/tile/views"
