@@ -126,6 +126,15 @@ with propagated clocks after it.
      - none
      - 0 (router)
      - 269,290 um of wire, 679,711 vias
+   * - top_place_05
+     - irc_top
+     - placement
+     - -199.5
+     - -1,256
+     - +1.7
+     - none
+     - not run
+     - 54,934, 8,151 um2 (spine)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5".

@@ -286,7 +286,8 @@ puts "scan chains: $scan_chains, spine flops core [llength [dict get $domains co
 # The LLR pins lie on the south edge, beyond the south row of tiles, where no
 # buffer can stand. Each port's buffer is made strong and moved to the
 # spine's south edge above its pin, so that it alone drives the wire over the
-# tile, and the register's own driver sees a short wire. This comes ahead of
+# tile. The output register and its inverter move with it, since the
+# inverter is too weak for the wire from the merge. This comes ahead of
 # electrical repair, which then sizes that driver for its new wire.
 set spine_south 0
 foreach inst [$block getInsts] {
@@ -312,7 +313,28 @@ foreach bterm [$block getBTerms] {
     }
     $driver swapMaster $llr_buffer_master
     set box [$bterm getBBox]
-    $driver setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $spine_south
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    $driver setLocation $x $spine_south
+
+    # the register and its output inverter follow the buffer
+    set stage $driver
+    for {set depth 0} {$depth < 2} {incr depth} {
+        set input [[$stage findITerm A] getNet]
+        set source ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "" || ![regexp {^(INV|BUF|SDFH)} [[$source getMaster] getName]]} {
+            break
+        }
+        $source setLocation $x $spine_south
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            break
+        }
+        set stage $source
+    }
     incr moved
 }
 puts "LLR port buffers moved to the spine's south edge: $moved"
