@@ -126,7 +126,7 @@ with propagated clocks after it.
      - none
      - 0 (router)
      - 269,290 um of wire, 679,711 vias
-   * - top_place_05
+   * - top_place_05, first
      - irc_top
      - placement
      - -199.5
@@ -135,6 +135,15 @@ with propagated clocks after it.
      - none
      - not run
      - 54,934, 8,151 um2 (spine)
+   * - top_place_05, second
+     - irc_top
+     - placement
+     - -1.1
+     - -1.1
+     - +1.7
+     - none
+     - not run
+     - 54,861, 8,145 um2 (spine)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5".

@@ -9,7 +9,7 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top placed, twelve tiles and the spine (run top_place_04)](runs/top_place_04.png)
+![irc_top placed, twelve tiles and the spine (run top_place_05)](runs/top_place_05.png)
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through clock trees, routing, GDS and views exist for both
@@ -19,17 +19,17 @@ at either level. What follows says which figures come from which run.
 
 ## Targets and results
 
-Figures come from commit `d7a4979` (RTL and bench of commit `db87152`,
-unchanged since) and the runs named; the run records are in `runs/`.
+Figures come from commit `6daafc1` (RTL of commit `db87152`, bench of
+`a19d3a7`) and the runs named; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -20.9 ps after the clock tree, -43.3 ps at global route | runs tile_cts_01, tile_grt_01 |
-| compute clock at SS, top | 1.0 GHz | WNS -199.5 ps at placement (LLR ports); -54.1 ps after the clock tree and -385.1 ps at global route in the earlier placement | runs top_place_05, top_cts_01 |
-| hold at FF | no violation | tile +9.3 ps after repair; top -103.9 ps (9,206 endpoints under margin) | runs tile_cts_01, top_cts_01 |
+| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period); -54.1 ps after the clock tree and -385.1 ps at global route on an earlier placement | runs top_place_05, top_cts_01 |
+| hold at FF | no violation | tile +9.3 ps after the tree and repair; top +1.7 ps at placement, -103.9 ps after the tree on an earlier placement | runs tile_cts_01, top_place_05, top_cts_01 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
-| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; 23 LLR data ports miss at placement (-199.5 ps); one path inside the inverter misses by 1.0 ps | run top_place_05 |
+| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
 | compute-clock skew across the hierarchy | 100 ps | not measured on the flat design yet; at the top alone, registers arrive 1,006 ps after the pin on average at SS, and a hold pair on different branches differs by 187 ps at FF | run top_cts_01 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
@@ -70,11 +70,6 @@ Open:
   branches and hold misses by 104 ps after repair (run top_cts_01). The top
   is not routed. A designed trunk to the spine's centre on M7 with a
   balanced spine tree is the next work.
-- LLR data ports miss at the top's placement by up to 199.5 ps (run
-  top_place_05): the output registers' INVx1 inverters drive the wire from
-  the merge to the port buffers at the spine's edge. The place stage now
-  moves the registers and inverters with the buffers; that change has not
-  been run to a result yet.
 - Size. The tile has about 59,000 placed cells against the planned 24,000
   and the spine about 55,000 against 18,000, so the block holds about
   762,000 cells against the planned 402,000 at the smallest tile count of 12
