@@ -144,6 +144,15 @@ with propagated clocks after it.
      - none
      - not run
      - 54,861, 8,145 um2 (spine)
+   * - tile_route_02
+     - irc_tile
+     - detailed route, GDS, views
+     - -18.0 (extracted)
+     - -64.7
+     - +5.1
+     - none
+     - 0 (router)
+     - 64,981 cells, 269,520 um of wire, 679,685 vias
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2".

@@ -13,20 +13,22 @@ between them.
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through clock trees, routing, GDS and views exist for both
-levels. The tile has been routed once without router markers; the top has a
-clock tree but has not been routed, and no full `signoff` run has been made
-at either level. What follows says which figures come from which run.
+levels. The tile is routed without router markers, streamed to GDS and has
+its views (run tile_route_02); the top is placed within 5% of the period but
+its clock tree misses hold and it has not been routed. No full `signoff` run
+has finished at either level. What follows says which figures come from
+which run.
 
 ## Targets and results
 
-Figures come from commit `6daafc1` (RTL of commit `db87152`, bench of
+Figures come from commit `6daafc1` and the tile of run tile_route_02 (RTL of commit `db87152`, bench of
 `a19d3a7`) and the runs named; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -20.9 ps after the clock tree, -43.3 ps at global route | runs tile_cts_01, tile_grt_01 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -18.0 ps routed, with the flow's own extracted parasitics (TNS -64.7 ps) | run tile_route_02 |
 | compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period); -54.1 ps after the clock tree and -385.1 ps at global route on an earlier placement | runs top_place_05, top_cts_01 |
-| hold at FF | no violation | tile +9.3 ps after the tree and repair; top +1.7 ps at placement, -103.9 ps after the tree on an earlier placement | runs tile_cts_01, top_place_05, top_cts_01 |
+| hold at FF | no violation | tile +5.1 ps routed; top +1.7 ps at placement, -103.9 ps after the tree on an earlier placement | runs tile_cts_01, top_place_05, top_cts_01 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
@@ -61,9 +63,9 @@ Open:
 - Sign-off. No full `signoff run` has been made at either level, so
   `signoff/pending` does not exist yet. `make signoff` builds both levels and
   runs every check and the own scripts.
-- Tile routing. The first route reached zero router markers in 2 h 38 min on
-  8 threads but its database was lost in filler placement (run
-  tile_route_01). The stage is fixed and runs again.
+- Tile timing after routing misses by 18.0 ps at SS on the solver's Gram
+  accumulation (run tile_route_02), where a register behind a clock gate
+  captures earlier than the ungated register that launches.
 - Top clock tree. The tree builder's latency is about 1 ns, because the
   clock crosses the strip from the west pin and the register tree is delayed
   to the tiles' insertion delay, so the 5% derates cost up to 100 ps between
