@@ -237,9 +237,21 @@ module irc_chol_inv (
         end
     end
 
+    // The checks below hold once the reset has acted. This flag starts at 0
+    // in simulation and drives no logic, so synthesis removes it.
+    bit checks_armed = 1'b0;
+
     always_ff @(posedge core_clk) begin
-        assert (!(sum_valid && (phase == PHASE_SOLVE || phase == PHASE_FACTOR)));
-        assert (!(sum_valid && phase == PHASE_IDLE && (par_count == '0 || par_count > 7'd64)));
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (checks_armed) begin
+            assert (!(sum_valid && (phase == PHASE_SOLVE || phase == PHASE_FACTOR)));
+            assert (!(sum_valid && phase == PHASE_IDLE && (par_count == '0 || par_count > 7'd64)));
+        end
     end
 
     // sums in term order, scaled on the second multiplier
@@ -499,7 +511,9 @@ module irc_chol_inv (
         assign chain_head[i] = entry[0];
 
         always_ff @(posedge core_clk) begin
-            assert (!(chain_write[i] && chain_read[i]));
+            if (checks_armed) begin
+                assert (!(chain_write[i] && chain_read[i]));
+            end
         end
     end
 
@@ -982,7 +996,9 @@ module irc_chol_inv (
     end
 
     always_ff @(posedge core_clk) begin
-        assert (!a_scale_go || g_count == 4'(n_column) + 4'(!root_valid));
+        if (checks_armed) begin
+            assert (!a_scale_go || g_count == 4'(n_column) + 4'(!root_valid));
+        end
     end
 
     // sums -p(i, j) waiting for g(i), in order
@@ -1033,7 +1049,9 @@ module irc_chol_inv (
     end
 
     always_ff @(posedge core_clk) begin
-        assert (!(v_push && v_count == 2'(V_DEPTH) && !v_go));
+        if (checks_armed) begin
+            assert (!(v_push && v_count == 2'(V_DEPTH) && !v_go));
+        end
     end
 
     // g and e of every pivot, for the rows of W
@@ -1163,8 +1181,10 @@ module irc_chol_inv (
     assign solve_complete = phase == PHASE_SOLVE && w_done[7];
 
     always_ff @(posedge core_clk) begin
-        assert (!(b_write && b_tag_4.kind == KIND_SCALE && diag_count <= 4'(b_tag_4.row)));
-        assert (!(n_push && bus_valid));
+        if (checks_armed) begin
+            assert (!(b_write && b_tag_4.kind == KIND_SCALE && diag_count <= 4'(b_tag_4.row)));
+            assert (!(n_push && bus_valid));
+        end
     end
 
     // bit length of the largest |W|, as the OR of all |W|

@@ -59,8 +59,20 @@ module irc_factor_bcast #(
         end
     end
 
+    // The checks below hold once the reset has acted. This flag starts at 0
+    // in simulation and drives no logic, so synthesis removes it.
+    bit checks_armed = 1'b0;
+
     always_ff @(posedge core_clk) begin
-        assert (!(bcast_start && active));
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (checks_armed) begin
+            assert (!(bcast_start && active));
+        end
     end
 
     // centre register
