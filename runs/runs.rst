@@ -153,6 +153,15 @@ with propagated clocks after it.
      - none
      - 0 (router)
      - 64,981 cells, 269,520 um of wire, 679,685 vias
+   * - tile_signoff_01
+     - irc_tile
+     - full sign-off run
+     - -18.0
+     - -64.7
+     - +5.1
+     - none
+     - 0 (drc, routing and lvs pass)
+     - 64,981 cells, 60.8%, 20.3 mW, IR 0.19%
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1".

@@ -13,15 +13,15 @@ between them.
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through clock trees, routing, GDS and views exist for both
-levels. The tile is routed without router markers, streamed to GDS and has
-its views (run tile_route_02); the top is placed within 5% of the period but
-its clock tree misses hold and it has not been routed. No full `signoff` run
-has finished at either level. What follows says which figures come from
-which run.
+levels. The tile is routed without router markers, streamed to GDS, has its
+views, and has been through one full `signoff` run, which failed on four
+checks (run tile_signoff_01, listed in `signoff/pending`); the top is placed
+within 5% of the period, but its clock tree misses hold and it has not been
+routed or signed off. What follows says which figures come from which run.
 
 ## Targets and results
 
-Figures come from commit `6daafc1` and the tile of run tile_route_02 (RTL of commit `db87152`, bench of
+Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_signoff_01 (RTL of commit `db87152`, bench of
 `a19d3a7`) and the runs named; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
@@ -38,7 +38,8 @@ Figures come from commit `6daafc1` and the tile of run tile_route_02 (RTL of com
 | SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases |
 | placed cells | about 402,000 | 762,405 (12 x 58,979 + 54,657) | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | same |
-| static IR drop | 3% per rail (1% tile, 2% top) | not measured: no sign-off run yet | |
+| tile sign-off | SIGNOFF PASS | FAIL: gatesim, slack, electrical, record; 23 checks pass, DRC, LVS and routing among them; 20.3 mW | run tile_signoff_01 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
@@ -60,9 +61,13 @@ timing, skew, SLVT share, channels, outline, cell count and summed IR drop
 
 Open:
 
-- Sign-off. No full `signoff run` has been made at either level, so
-  `signoff/pending` does not exist yet. `make signoff` builds both levels and
-  runs every check and the own scripts.
+- Sign-off. The tile's first full run failed on gatesim (the spine's
+  assertions fired before reset, fixed in commit bff9964 and not yet rerun
+  in full), setup slack (-18.0 ps), electrical (a TIEHIx1 driving 447 pins
+  with a 4.38 ns slew, because the flow has no `repair_tie_fanout`; four
+  unbuffered scan ports) and record. Each is a row of `signoff/pending`. The
+  top has had no full run. `make signoff` builds both levels and runs every
+  check and the own scripts.
 - Tile timing after routing misses by 18.0 ps at SS on the solver's Gram
   accumulation (run tile_route_02), where a register behind a clock gate
   captures earlier than the ungated register that launches.
