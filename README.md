@@ -21,7 +21,7 @@ routed or signed off. What follows says which figures come from which run.
 
 ## Targets and results
 
-Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_signoff_01 (RTL of commit `db87152`, bench of
+Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_signoff_01 (RTL of commit `db87152`, with the spine's assertions armed by reset in `bff9964`, bench of
 `a19d3a7`) and the runs named; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
