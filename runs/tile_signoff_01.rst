@@ -41,7 +41,10 @@ Failed, each now a row of ``signoff/pending``:
 * gatesim, 0 of 20: the top bench runs the spine as RTL, and its assertions
   in ``irc_factor_bcast`` and ``irc_chol_inv`` fired at the first clock
   edge from random and all-ones starts, before the reset had acted. The
-  checks are now armed by the reset (commit bff9964).
+  checks are now armed by the reset (commit bff9964), and
+  ``signoff run signoff/irc_tile.toml --only gatesim`` on that RTL passes 20
+  of 20 (synthesized and final netlists, every run from three random starts
+  and all ones).
 * slack: ``setup/func/SS`` -18.0 ps on the solver's Gram accumulation.
 * electrical: 3,206 to 3,360 pins over the 0.32 ns slew limit at each
   corner, worst 4.38 ns at SS, behind a single TIEHIx1 that drives 447

@@ -38,7 +38,7 @@ Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_sign
 | SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases |
 | placed cells | about 402,000 | 762,405 (12 x 58,979 + 54,657) | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | same |
-| tile sign-off | SIGNOFF PASS | FAIL: gatesim, slack, electrical, record; 23 checks pass, DRC, LVS and routing among them; 20.3 mW | run tile_signoff_01 |
+| tile sign-off | SIGNOFF PASS | FAIL: gatesim (since passed alone), slack, electrical, record; 23 checks pass, DRC, LVS and routing among them; 20.3 mW | run tile_signoff_01 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
@@ -62,8 +62,8 @@ timing, skew, SLVT share, channels, outline, cell count and summed IR drop
 Open:
 
 - Sign-off. The tile's first full run failed on gatesim (the spine's
-  assertions fired before reset, fixed in commit bff9964 and not yet rerun
-  in full), setup slack (-18.0 ps), electrical (a TIEHIx1 driving 447 pins
+  assertions fired before reset; with the fix of commit bff9964 a gatesim
+  run passes 20 of 20), setup slack (-18.0 ps), electrical (a TIEHIx1 driving 447 pins
   with a 4.38 ns slew, because the flow has no `repair_tie_fanout`; four
   unbuffered scan ports) and record. Each is a row of `signoff/pending`. The
   top has had no full run. `make signoff` builds both levels and runs every
