@@ -87,6 +87,8 @@ Open:
 - Five mutants survive, each traced as unobservable at the outputs; the
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
+- The scan shift simulation and the own checks ran on the placed databases
+  only, not yet on the routed tile, and RTL freeze is not declared.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
