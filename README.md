@@ -44,7 +44,7 @@ Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_sign
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
 | four-state reset check | no unknown control output | passes | `make xcheck` |
-| scan shift | every chain flushes | tile 4 and top 32 chains pass on the placed databases | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass on the routed tile (7,005 flops); top 32 chains pass on the placed top | `make scan-shift` |
 
 ## What is closed and what is open
 
@@ -87,8 +87,8 @@ Open:
 - Five mutants survive, each traced as unobservable at the outputs; the
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
-- The scan shift simulation and the own checks ran on the placed databases
-  only, not yet on the routed tile, and RTL freeze is not declared.
+- The own checks ran on the placed databases only, and the top's scan shift
+  simulation on the placed top; RTL freeze is not declared.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
