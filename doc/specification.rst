@@ -15,6 +15,15 @@ The ports, the stream formats and the registers are in the interface manual.
 The C reference model in ``model/`` implements the section "Arithmetic" and
 is the reference for every word.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bff9964``: the RTL of the routed tile and of
+the top's layout. The first full layout runs of both levels called for no
+RTL change; the tile's setup miss and its slew and port-buffer misses were
+mended in the flow. From here on, a change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and its commit gives that reason.
+
 Data flow
 ---------
 
@@ -415,18 +424,29 @@ and its registers at the west end.
 
 Each level's tree is built by OpenROAD's tree builder after placement, from
 BUFx4 to BUFx24 LVT buffers, with clock wires estimated on M5 in the tile
-and M6 at the top. The top is built against the timing views of the tile
-with its own tree, whose ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs give the tile's insertion delay (224 to 306 ps at SS), and the builder
-delays the top's register tree to match it. The tree builder puts clock
-gates and tiles on a tree of their own, and balances the branches behind
-small and large gates only coarsely. In the tile the registers' late
-arrivals at SS spread from 300 to 359 ps. At the top the ungated registers
-arrive at 1,006 ps on average at SS, because the clock crosses the strip
-from the west pin and the builder delays them by 17 buffers to the tiles'
-insertion delay, and the registers behind most gates arrive within 60 ps
-after them (runs top_place_04 and top_cts_01). The skew across the hierarchy is measured on the flat design by the
-project's own script.
+and M6 at the top. The top is built against the timing views of the routed
+tile, whose ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give
+the tile's insertion delay, and the builder delays the top's register tree
+to match it.
+
+At the top, a trunk of six BUFx24 buffers, fixed on the spine's middle row,
+carries ``core_clk`` from the west pin to the die's centre, and the builder
+starts its tree from the trunk's last buffer. Without the trunk the
+registers arrived 1,006 ps after the pin on average at SS and branches on
+opposite ends shared almost none of their path, so the 5% derates cost up
+to 100 ps between them (run top_cts_01).
+
+The builder puts the clock gates and the tiles on one tree and the ungated
+registers on another, and balances the branches behind the gates only
+coarsely: in the tile one gate's registers arrived 30 ps ahead of the
+ungated ones and a 20-level path into them missed setup by 18 ps (run
+tile_route_02), and at the top the tiles' clock pins came up to 65 ps
+apart. After the tree, the flow therefore adds delay cells ahead of the
+clock pin of each gate whose registers arrive, on average, more than a
+threshold ahead of the ungated registers' mean (10 ps in the tile, with
+BUFx4 stages; 20 ps at the top, with HB4 delay cells), and ahead of each
+tile clock pin more than 20 ps ahead of the latest one. The skew across the
+hierarchy is measured on the flat design by the project's own script.
 
 Configuration crosses from ``fabric_clk`` to ``core_clk`` by a four-phase
 handshake, and status crosses back by another. In each handshake the

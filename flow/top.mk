@@ -76,7 +76,7 @@ $(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/report.inputs
 
 # clock tree and timing repair
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)

@@ -33,6 +33,10 @@ read_sdc_checked constraints/irc_tile.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+delay_early_gates [ord::get_db_block] core_clk $gate_early_threshold $gate_delay_cell $gate_delay_stage
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

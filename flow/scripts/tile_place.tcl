@@ -76,6 +76,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan chain $chain: [llength $order] flops"
 }
 
+# port buffers on the chains' ends, so that no scan port reaches a flop
+# unbuffered; each stands at the core's south edge above its pin
+set buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set core_south [[$block getCoreArea] yMin]
+foreach {direction ports} {input scan_in output scan_out} {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set bterm [$block findBTerm "$ports\[$chain\]"]
+        set outer [$bterm getNet]
+        set inner [odb::dbNet_create $block "scan_${direction}_buffered_$chain"]
+        set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_buffer_$chain"]
+        if {$direction eq "input"} {
+            foreach iterm [$outer getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+        $buffer setLocation [[$bterm getBBox] xMin] $core_south
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# one tie cell for each constant pin, beside it, in place of the synthesis
+# ties that drive hundreds of multiplier inputs
+foreach tie $tie_ports {
+    repair_tie_fanout -separation $tie_separation $tie
+}
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -16,13 +18,28 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 set_wire_rc -clock -layer $clock_wire_layer
 
 # clock trees
-# The tiles' clock pins and the spine's registers are balanced together, with
+# core_clk runs on a trunk from its west pin to the die's centre. From there
+# the tiles' clock pins and the spine's registers are balanced together, with
 # each tile counted at the insertion delay that its timing view gives.
+set block [ord::get_db_block]
+lassign [spine_band $block $tile_master] spine_south spine_north
+build_clock_trunk $block core_clk $trunk_buffer $trunk_stages $spine_south $spine_north
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+join_open_clock_pins $block
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder puts the clock gates on the tiles' tree, ahead of the
+# registers' tree, which it delays by the tiles' insertion delay; the gated
+# registers arrived up to 110 ps before the ungated ones in a trial.
+# Each early gate gets a chain of delay cells ahead of its clock pin.
+delay_early_gates $block core_clk $gate_early_threshold $gate_delay_cell $gate_delay_stage
+# The tiles' clock pins come up to 65 ps apart off the builder's tree: the
+# early ones get buffers up to the latest.
+delay_early_macros $block $tile_master core_clk $gate_early_threshold $macro_delay_cell $macro_delay_stage
 detailed_placement -max_displacement $max_displacement
 
 # port budgets from the tree's mean arrival

@@ -339,6 +339,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "LLR port buffers moved to the spine's south edge: $moved"
 
+# one tie cell for each constant pin, beside it, in place of the synthesis
+# ties that drive hundreds of inputs in the inverter
+foreach tie $tie_ports {
+    repair_tie_fanout -separation $tie_separation $tie
+}
+
 # electrical repair and legalization
 # The functional SDC holds scan_en and test_mode by case analysis, and repair
 # leaves a constant net alone. They are freed here, so that scan_en gets its

@@ -34,6 +34,11 @@ set scan_swap {
     DFFHQNx2 SDFHx2
     DFFHQNx3 SDFHx3
 }
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
+# constants: one tie cell per pin
+set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation 0.5
 
 # placement
 set place_density 0.65

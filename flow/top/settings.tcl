@@ -74,6 +74,10 @@ set tile_chains_per_chain 2
 set scan_bin_width 40.0
 set scan_port_buffer BUFx4_ASAP7_75t_R
 
+# constants: one tie cell per pin
+set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation 0.5
+
 # flow checks: resets asynchronous at their pins, bounded by set_max_delay
 set async_reset_ports {core_rst_n fabric_rst_n}
 

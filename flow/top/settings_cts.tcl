@@ -5,6 +5,20 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 
+# core_clk's trunk along the spine's middle, from the west pin to the centre
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_stages 6
+
+# gated branches more than this ahead of the ungated registers, ps, get
+# delay cells of about the given delay at SS ahead of their gate
+set gate_early_threshold 20
+set gate_delay_cell HB4xp67_ASAP7_75t_L
+set gate_delay_stage 55
+# and the tiles' clock pins more than that ahead of the latest, strong
+# buffers at the pin's driver
+set macro_delay_cell BUFx24_ASAP7_75t_L
+set macro_delay_stage 27
+
 # timing repair margins, ps
 set setup_margin 5
 set hold_margin 10

@@ -1,0 +1,136 @@
+# clock trunk
+# The clock enters at the die's west edge, but its loads spread over the
+# whole strip. A chain of strong buffers carries it along the spine's middle
+# to a root at the die's centre, from which the tree builder balances the
+# tiles' clock pins and the spine's registers. Without it the tree starts at
+# the west pin and the far tiles' branches share almost none of their
+# nanosecond of clock path, so the derates cost up to 100 ps between
+# branches. The trunk's buffers are made by odb, since insert_buffer on a
+# clock net crashes this OpenROAD, and are fixed in place.
+proc build_clock_trunk {block clock_port master_name stages y_low y_high} {
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y [expr {($y_low + $y_high) / 2}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    set x_start [expr {[$core xMin] + 2 * $dbu}]
+    set x_end [expr {([$die xMin] + [$die xMax]) / 2 - [$master getWidth] / 2}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+    set port_net [[$block findBTerm $clock_port] getNet]
+    set root_net [odb::dbNet_create $block "${clock_port}_root"]
+    $root_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set previous $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set x [expr {$x_start + ($x_end - $x_start) * $stage / ($stages - 1)}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+        set buffer [odb::dbInst_create $block $master "${clock_port}_trunk_$stage"]
+        if {$stage == $stages - 1} {
+            set net $root_net
+        } else {
+            set net [odb::dbNet_create $block "${clock_port}_trunk_$stage"]
+            $net setSigType CLOCK
+        }
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        set previous $net
+    }
+    puts [format "%s trunk: %d %s from x %.1f to %.1f um at y %.1f um, root net %s" \
+        $clock_port $stages $master_name [expr {double($x_start) / $dbu}] \
+        [expr {double($x_end) / $dbu}] [expr {double($y) / $dbu}] [$root_net getName]]
+    return $root_net
+}
+
+# the spine's band between the two rows of tiles, in database units
+proc spine_band {block tile_master} {
+    set south 0
+    set north ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MX"} {
+            set south [expr {max($south, [$box yMax])}]
+        } elseif {$north eq "" || [$box yMin] < $north} {
+            set north [$box yMin]
+        }
+    }
+    return [list $south $north]
+}
+
+# a chain of delay cells ahead of one clock pin, placed at the net's driver,
+# so that the chain's last cell drives the wire that the driver drove, and
+# left to the legalizer
+proc delay_clock_pin {block clock_pin master stages prefix} {
+    set previous [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$previous getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "[$previous getName] has no driving cell"
+    }
+    $clock_pin disconnect
+    lassign [$driver getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "${prefix}_$stage"
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set previous $net
+    }
+    $clock_pin connect $previous
+}
+
+# hardened blocks whose clock pins the tree reaches early
+# The tree builder leaves the tiles' clock pins up to 65 ps apart at SS. Each
+# pin more than the threshold ahead of the latest one gets a chain of strong
+# buffers, so that all tiles' registers see the clock together. A weak
+# delay cell there, legalized away from the pin, gave a 300 ps slew.
+proc delay_early_macros {block master_name pin_name threshold stage_master stage_delay} {
+    sta::worst_slack_cmd max
+    set pins {}
+    set latest ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set arrival [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]
+        lappend pins [list $inst $arrival]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    if {$latest eq ""} {
+        error "no instance of $master_name"
+    }
+    set master [[ord::get_db] findMaster $stage_master]
+    set delayed 0
+    foreach entry $pins {
+        lassign $entry inst arrival
+        set early [expr {$latest - $arrival}]
+        if {$early <= $threshold} {
+            continue
+        }
+        set stages [expr {max(1, int(round($early / $stage_delay)))}]
+        delay_clock_pin $block [$inst findITerm $pin_name] $master $stages "macro_delay_$delayed"
+        puts [format "%s/%s: %.1f ps ahead of the latest, %d delay stages" [$inst getName] $pin_name $early $stages]
+        incr delayed
+    }
+    puts [format "early %s clock pins delayed: %d of %d, latest %.1f ps" $master_name $delayed [llength $pins] $latest]
+}
