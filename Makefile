@@ -133,8 +133,8 @@ signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final handoff TOP_TILE_VIEWS=build/tile/views
 	@status=0; \
-	signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) xcheck || status=1; \

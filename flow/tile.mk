@@ -98,7 +98,7 @@ $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/routed.inputs
 
 # repairs on the routed database
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb FORCE
-	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/tile_eco.tcl)
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/constants.tcl flow/scripts/tile_eco.tcl)
 
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
 	$(call tile_openroad,eco)

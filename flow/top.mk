@@ -83,7 +83,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 
 # global route and repair on its parasitics
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/scan_hold.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)

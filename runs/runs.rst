@@ -162,6 +162,24 @@ with propagated clocks after it.
      - none
      - 0 (drc, routing and lvs pass)
      - 64,981 cells, 60.8%, 20.3 mW, IR 0.19%
+   * - tile_route_03
+     - irc_tile
+     - detailed route, GDS, views
+     - -5.8 (global route)
+     - -5.8
+     - +8.8
+     - none
+     - 0 (router)
+     - 67,500 cells, 270,615 um of wire, 686,771 vias
+   * - tile_signoff_02
+     - irc_tile
+     - full sign-off run
+     - +17.6
+     - 0
+     - +7.7
+     - none
+     - 0 (drc, routing and lvs pass)
+     - 67,500 cells, 61.7%, 20.4 mW, IR 0.19%
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2".

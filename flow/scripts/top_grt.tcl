@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] scan_hold.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -21,6 +22,19 @@ foreach {layer adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree builder gives the clock nets a rule of double spacing. Around the
+# inverter's clock gates that overflowed, and the router then dropped the
+# rule one net at a time, rerouting the whole top for each (over an hour).
+# The clock nets are routed at the default spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "non-default rules taken off: $ndr_nets nets"
+
 # global route
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/reports/grt_congestion.rpt
@@ -37,6 +51,8 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/grt_con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
+fix_scan_hold [ord::get_db_block] $hold_margin $scan_hold_cell $scan_hold_stage $scan_hold_stages
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]

@@ -1,5 +1,15 @@
+# scan links under the hold margin at global route: delay cells at SI, of
+# about this delay at FF, ps, and at most this many a link
+set scan_hold_cell HB4xp67_ASAP7_75t_L
+set scan_hold_stage 30
+set scan_hold_stages 6
+
 # routing
-set routing_adjustment {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+# The tile's derating (0.45, 0.35, 0.2 on M2 to M4) left 512 tracks of
+# horizontal overflow in 362 gcells at the spine's centre, where the inverter,
+# the dealer and the merge meet; the top's horizontal layers get more of
+# their tracks.
+set routing_adjustment {M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.05 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 
 # detailed route runs on every core that the machine has for it, at a fixed
