@@ -19,10 +19,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``bff9964``: the RTL of the routed tile and of
-the top's layout. The first full layout runs of both levels called for no
-RTL change; the tile's setup miss and its slew and port-buffer misses were
-mended in the flow. From here on, a change to ``rtl/`` needs a reason from a
-report, a review or a failing test, and its commit gives that reason.
+the top's layout. The layout runs so far, the tile's two sign-off runs and
+the top through global route, called for no RTL change; the tile's setup
+miss and its slew and port-buffer misses were mended in the flow. The top
+has not yet been through a full sign-off run, so the freeze comes ahead of
+it. From here on, a change to ``rtl/`` needs a reason from a report, a
+review or a failing test, and its commit gives that reason.
 
 Data flow
 ---------

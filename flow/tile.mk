@@ -61,7 +61,7 @@ $(TILE_BUILD)/floorplan.odb: $(TILE_BUILD)/floorplan.inputs
 
 # placement and scan stitching
 $(TILE_BUILD)/placed.inputs: $(TILE_BUILD)/floorplan.odb FORCE
-	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_place.tcl flow/scripts/flow_checks.tcl constraints/irc_tile.sdc)
+	@$(call tile_stamp,$< $(tile_common) flow/scripts/tile_place.tcl flow/scripts/flow_checks.tcl flow/scripts/constants.tcl constraints/irc_tile.sdc)
 
 $(TILE_BUILD)/placed.odb: $(TILE_BUILD)/placed.inputs
 	$(call tile_openroad,place)
@@ -98,7 +98,7 @@ $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/routed.inputs
 
 # repairs on the routed database
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/routed.odb FORCE
-	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/constants.tcl flow/scripts/tile_eco.tcl)
+	@$(call tile_stamp,$< $(tile_common) flow/tile/settings_cts.tcl flow/tile/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/tile_eco.tcl)
 
 $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
 	$(call tile_openroad,eco)

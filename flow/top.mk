@@ -62,7 +62,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 
 # placement of the spine logic and repair
 $(TOP_BUILD)/placed.inputs: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl flow/scripts/constants.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
 	$(call top_openroad,place)

@@ -180,6 +180,15 @@ with propagated clocks after it.
      - none
      - 0 (drc, routing and lvs pass)
      - 67,500 cells, 61.7%, 20.4 mW, IR 0.19%
+   * - top_route_01
+     - irc_top
+     - global route (crashed after hold repair, no database)
+     - -20.7 (clock tree)
+     - -33.9
+     - -67.0 (global route, after repair)
+     - none
+     - not run
+     - 55,771 cells placed; 10,679 scan-link delay cells
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1".

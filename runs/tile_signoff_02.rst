@@ -46,10 +46,13 @@ What changed since run tile_signoff_01, and what it shows:
   1.841 ns (1.266 ns at TT, 1.005 ns at FF). The tie cells now drive one
   pin each, but 13 inverters and buffers whose input is a tie cell drive
   1,317 multiplier inputs, up to 123 each; neither ``repair_design`` nor
-  ``repair_tie_fanout`` touches them. The pending row now says so. The
-  repair stage on the routed database replaces each of them by a tie cell
-  and splits those too; that run had not ended when this record was
-  written.
+  ``repair_tie_fanout`` touches them. The pending row now says so. A
+  repair stage on the routed database that replaced each of them by a tie
+  cell and split those too (3,325 ties, placed with the routed cells
+  locked) stopped twice in detailed routing on a flop's SE pin without
+  access point (DRT-1231), the second time with a clear site on each side
+  of every new tie. The replacement now follows placement instead; the
+  tile has not been routed with it yet.
 
 The other 24 checks pass, among them gatesim (20 of 20), drc, lvs (ASAP7
 has no LVS deck: the GDS's metal and vias were traced to the cells' pins),

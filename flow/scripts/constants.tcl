@@ -1,10 +1,12 @@
 # constants behind inverters and buffers
 # Synthesis leaves a few inverters and buffers whose input is a tie cell; the
 # tile had 13 of them driving 1,317 multiplier inputs, at slews up to 1.8 ns
-# (run tile_route_03), and neither repair_design nor repair_tie_fanout touches
-# them. Each is replaced at its place by a tie cell of the value that it
-# gives, and a tie left without loads goes with its net. The nets that now
-# hang on tie cells are returned, so that repair_tie_fanout can split them.
+# (run tile_signoff_02), and neither repair_design nor repair_tie_fanout
+# touches them. After placement, each is replaced at its place by a tie cell
+# of the value that it gives, and a tie left without loads goes with its
+# net; repair_tie_fanout then gives every pin a tie of its own. (Done on the
+# routed tile instead, the router stopped on a pin without access point,
+# DRT-1231, twice.) The nets that now hang on tie cells are returned.
 proc replace_constant_drivers {block tie_high tie_low} {
     set high [[ord::get_db] findMaster $tie_high]
     set low [[ord::get_db] findMaster $tie_low]

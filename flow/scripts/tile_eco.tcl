@@ -2,41 +2,15 @@ source [file join [file dirname [info script]] tile_setup.tcl]
 source [file join [file dirname [info script]] .. tile settings_cts.tcl]
 source [file join [file dirname [info script]] .. tile settings_route.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
-source [file join [file dirname [info script]] constants.tcl]
 set build_dir $::env(TILE_BUILD)
 
-define_corners ss
-read_corner_libraries ss SS
 read_db $build_dir/routed.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 global_route -start_incremental
 set touched [join_open_clock_pins $block]
-
-# constants behind inverters and buffers get tie cells of their own, one a
-# pin, beside the routed cells, which stay where they are
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
-    }
-}
-set constants [replace_constant_drivers $block [lindex [split [lindex $tie_ports 0] /] 0] [lindex [split [lindex $tie_ports 1] /] 0]]
-if {[llength $constants] > 0} {
-    foreach tie $tie_ports {
-        repair_tie_fanout -separation $tie_separation $tie
-    }
-    foreach inst $placed {
-        $inst setPlacementStatus LOCKED
-    }
-    detailed_placement
-    foreach inst $placed {
-        $inst setPlacementStatus PLACED
-    }
-    lappend touched {*}[tie_nets $block]
-}
-foreach net [lsort -unique $touched] {
+foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }

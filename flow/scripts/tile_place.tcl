@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] tile_setup.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] constants.tcl]
 set build_dir $::env(TILE_BUILD)
 
 define_corners ss ff
@@ -104,6 +105,7 @@ foreach {direction ports} {input scan_in output scan_out} {
 
 # one tie cell for each constant pin, beside it, in place of the synthesis
 # ties that drive hundreds of multiplier inputs
+replace_constant_drivers $block {*}[lmap port $tie_ports { lindex [split $port /] 0 }]
 foreach tie $tie_ports {
     repair_tie_fanout -separation $tie_separation $tie
 }

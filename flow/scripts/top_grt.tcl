@@ -43,20 +43,23 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
-repair_design
+# The router follows every change from -start_incremental on. Cells and nets
+# made before it, such as the scan links' delay cells, crashed it in the
+# legalization that followed (signal 11 in addDirtyNet).
 global_route -start_incremental
+repair_design
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 fix_scan_hold [ord::get_db_block] $hold_margin $scan_hold_cell $scan_hold_stage $scan_hold_stages
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
 

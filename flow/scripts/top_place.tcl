@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] constants.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -341,6 +342,7 @@ puts "LLR port buffers moved to the spine's south edge: $moved"
 
 # one tie cell for each constant pin, beside it, in place of the synthesis
 # ties that drive hundreds of inputs in the inverter
+replace_constant_drivers $block {*}[lmap port $tie_ports { lindex [split $port /] 0 }]
 foreach tie $tie_ports {
     repair_tie_fanout -separation $tie_separation $tie
 }

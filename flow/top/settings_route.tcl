@@ -3,6 +3,10 @@
 set scan_hold_cell HB4xp67_ASAP7_75t_L
 set scan_hold_stage 30
 set scan_hold_stages 6
+# Hold repair at global route took 2,500 iterations and 1 h 45 min (TNS from
+# -31.7 to -2.6 ns, -9.0 ns at iteration 1,500); it stops at this count, so
+# that the stage ends in about an hour.
+set hold_max_iterations 1500
 
 # routing
 # The tile's derating (0.45, 0.35, 0.2 on M2 to M4) left 512 tracks of

@@ -13,82 +13,94 @@ between them.
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through clock trees, routing, GDS and views exist for both
-levels. The tile is routed without router markers, streamed to GDS, has its
-views, and has been through one full `signoff` run, which failed on four
-checks (run tile_signoff_01, listed in `signoff/pending`); the top is placed
-within 5% of the period, but its clock tree misses hold and it has not been
-routed or signed off. What follows says which figures come from which run.
+levels, and the RTL is frozen at commit `bff9964` (the specification,
+section RTL freeze). The tile is routed without router markers, streamed to
+GDS, has its views, and has been through two full `signoff` runs; the second
+(run tile_signoff_02) misses only slew behind 13 tie-driven inverters,
+listed in `signoff/pending`. The top has a clock trunk, its tree and a
+global route without overflow, but the global-route stage crashed after its
+repairs, so the top has not been routed or through a full `signoff` run;
+the top's routing and sign-off are the open work. What follows says which
+figures come from which run.
 
 ## Targets and results
 
-Figures come from commit `6daafc1`, the tile of runs tile_route_02 and tile_signoff_01 (RTL of commit `db87152`, with the spine's assertions armed by reset in `bff9964`, bench of
-`a19d3a7`) and the runs named; the run records are in `runs/`.
+Figures come from the runs named, on the flow of commit `a02ef60` (tile) and
+`c2b2cae` (top's placement, tree and global route), the RTL of commit `bff9964` and the bench of
+commit `a19d3a7`; the run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS -18.0 ps routed, with the flow's own extracted parasitics (TNS -64.7 ps) | run tile_route_02 |
-| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period); -54.1 ps after the clock tree and -385.1 ps at global route on an earlier placement | runs top_place_05, top_cts_01 |
-| hold at FF | no violation | tile +5.1 ps routed; top +1.7 ps at placement, -103.9 ps after the tree on an earlier placement | runs tile_cts_01, top_place_05, top_cts_01 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +17.6 ps routed (sign-off) | run tile_signoff_02 |
+| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period), -5.3 ps on the latest placement; -20.7 ps after the clock tree; not routed | runs top_place_05, top_route_01 |
+| hold at FF | no violation | tile +7.7 ps routed (sign-off); top -122.9 ps after the clock tree, -67.0 ps after repair at global route (that run then crashed) | runs tile_signoff_02, top_route_01 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
-| compute-clock skew across the hierarchy | 100 ps | not measured on the flat design yet; at the top alone, registers arrive 1,006 ps after the pin on average at SS, and a hold pair on different branches differs by 187 ps at FF | run top_cts_01 |
+| compute-clock skew across the hierarchy | 100 ps | not measured on the flat design (no routed top); in the tile 44 ps (sign-off); at the top's tree the tiles' clock pins spread 65 ps before balancing, and the spine's registers at SS arrive about 1,060 ps after the pin, gated branches within 60 ps of the ungated mean | runs tile_signoff_02, top_route_01 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases |
-| placed cells | about 402,000 | 762,405 (12 x 58,979 + 54,657) | same |
-| channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | same |
-| tile sign-off | SIGNOFF PASS | FAIL: gatesim (since passed alone), slack, electrical, record; 23 checks pass, DRC, LVS and routing among them; 20.3 mW | run tile_signoff_01 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_01 |
+| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases (earlier placement) |
+| placed cells | about 402,000 | about 876,000 (12 x 67,500 in the tile, sign-off count, and the spine's 55,771 placed with 10,679 scan-link delay cells); the own check read 762,405 on earlier placed databases | runs tile_signoff_02, top_route_01 |
+| channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | `make signoff-own-layout` |
+| tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_02 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
 | four-state reset check | no unknown control output | passes | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass on the routed tile (7,005 flops); top 32 chains pass on the placed top | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_03 (7,005 flops); top 32 chains passed on an earlier placed top | `make scan-shift` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual, design-review table and
 verification notes (doc/); the C reference model with its double-precision
-check; the complete RTL at twelve tiles; unit tests of every unit against the
-model; the self-checking top-level bench; coverage above 90% at both levels
-and the mutant quotas, in CI; the four-state reset check; constraints for
-both levels and both modes; the flow stages from synthesis to GDS and views
-for both levels (`make tile-final tile-views`, `make top-final handoff`); the
-top's 32 scan chains and the scan shift simulation; the own checks of flat
-timing, skew, SLVT share, channels, outline, cell count and summed IR drop
-(`make signoff-own`); and CI.
+check; the complete RTL at twelve tiles, frozen at `bff9964`; unit tests of
+every unit against the model; the self-checking top-level bench; coverage
+above 90% at both levels and the mutant quotas, in CI; the four-state reset
+check; constraints for both levels and both modes; the flow stages from
+synthesis to GDS and views for both levels (`make tile-final tile-views`,
+`make top-final handoff`); the tile's timing at sign-off (setup +17.6 ps,
+hold +7.7 ps); the top's 32 scan chains and the scan shift simulation; the
+own checks of flat timing, skew, SLVT share, channels, outline, cell count
+and summed IR drop (`make signoff-own`); and CI.
 
 Open:
 
-- Sign-off. The tile's first full run failed on gatesim (the spine's
-  assertions fired before reset; with the fix of commit bff9964 a gatesim
-  run passes 20 of 20), setup slack (-18.0 ps), electrical (a TIEHIx1 driving 447 pins
-  with a 4.38 ns slew, because the flow has no `repair_tie_fanout`; four
-  unbuffered scan ports) and record. Each is a row of `signoff/pending`. The
-  top has had no full run. `make signoff` builds both levels and runs every
-  check and the own scripts.
-- Tile timing after routing misses by 18.0 ps at SS on the solver's Gram
-  accumulation (run tile_route_02), where a register behind a clock gate
-  captures earlier than the ungated register that launches.
-- Top clock tree. The tree builder's latency is about 1 ns, because the
-  clock crosses the strip from the west pin and the register tree is delayed
-  to the tiles' insertion delay, so the 5% derates cost up to 100 ps between
-  branches and hold misses by 104 ps after repair (run top_cts_01). The top
-  is not routed. A designed trunk to the spine's centre on M7 with a
-  balanced spine tree is the next work.
-- Size. The tile has about 59,000 placed cells against the planned 24,000
-  and the spine about 55,000 against 18,000, so the block holds about
-  762,000 cells against the planned 402,000 at the smallest tile count of 12
-  (the specification, section Size and tile count).
+- Tile sign-off: slew. 13 inverters and buffers whose input is a tie cell
+  drive 1,317 multiplier inputs (1,338 pins over 0.32 ns, worst 1.841 ns at
+  SS; run tile_signoff_02). The flow now replaces them by tie cells
+  after placement, ahead of `repair_tie_fanout`; the tile has not been
+  routed with it yet. Done as a repair on the routed database instead, the
+  router stopped twice on a flop pin without access point (DRT-1231).
+- Top: not routed, no full `signoff` run, so the flat timing, flat skew,
+  summed IR drop and the top's scan shift on final netlists have not run.
+  The latest run reached global route without overflow and repaired hold
+  from -192.9 to -67.0 ps, then crashed OpenROAD in the legalization that
+  followed (signal 11), since the scan links' delay cells had been made
+  before the router's incremental mode (run top_route_01). The stage is
+  changed; its rerun had not ended at this commit.
+- Top clock tree. A trunk of six BUFx24 carries `core_clk` to the die's
+  centre, delay cells follow early clock gates and tile clock pins, and the
+  tree builder's clock rules are taken off before global routing (they made
+  the router drop them net by net for over an hour). The tree still has
+  long single wires repaired by buffers and gated branches whose ICG
+  enables miss setup; hold after the tree at FF missed by up to 141 ps,
+  mostly on scan links between branches, which now get delay cells at SI
+  (5,894 links, 10,679 HB4 cells) ahead of hold repair.
+- Size. The tile has 67,500 placed cells against the planned 24,000 (ties
+  and scan port buffers added 2,500 since the last count) and the spine
+  about 55,000 before the 10,679 scan-link delay cells, against 18,000, so
+  the block holds about 876,000 cells against the planned 402,000
+  at the smallest tile count of 12 (the specification, section Size and
+  tile count).
 - The tree builder dropped one clock gate's CLK pin in the tile in every
-  trial. The clock tree stage joins such pins again, and a repair stage on
-  the routed database does too.
+  trial. The clock tree stage joins such pins again, and the repair stage
+  on the routed database does too.
 - Five mutants survive, each traced as unobservable at the outputs; the
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
-- The own checks ran on the placed databases only, and the top's scan shift
-  simulation on the placed top; RTL freeze is not declared.
+- The own checks ran on placed databases of an earlier run only.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
