@@ -40,9 +40,9 @@ commit `a19d3a7`; the run records are in `runs/`.
 | compute-clock skew across the hierarchy | 100 ps | not measured on the flat design (no routed top); in the tile 44 ps (sign-off); at the top's tree the tiles' clock pins spread 65 ps before balancing, and the spine's registers at SS arrive about 1,060 ps after the pin, gated branches within 60 ps of the ungated mean | runs tile_signoff_02, top_route_01 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the placed databases (earlier placement) |
-| placed cells | about 402,000 | about 876,000 (12 x 67,500 in the tile, sign-off count, and the spine's 55,771 placed with 10,679 scan-link delay cells); the own check read 762,405 on earlier placed databases | runs tile_signoff_02, top_route_01 |
-| channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000 | `make signoff-own-layout` |
+| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` with OWN_TILE_DB and OWN_TOP_DB set to the routed tile of run tile_route_03 and the top's clock tree database of run top_route_01 |
+| placed cells | about 402,000 | 878,906: the tile twelve times and the top before its 10,679 scan-link delay cells | same |
+| channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_02 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
@@ -100,7 +100,9 @@ Open:
 - Five mutants survive, each traced as unobservable at the outputs; the
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
-- The own checks ran on placed databases of an earlier run only.
+- The own layout check ran on the routed tile and the top's clock tree
+  database (placed cells fail: 878,906 against 402,000); flat timing, flat
+  skew and summed IR drop need the top's final database and have not run.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
