@@ -60,7 +60,8 @@ every unit against the model; the self-checking top-level bench; coverage
 above 90% at both levels and the mutant quotas, in CI; the four-state reset
 check; constraints for both levels and both modes; the flow stages from
 synthesis to GDS and views for both levels (`make tile-final tile-views`,
-`make top-final handoff`); the tile's timing at sign-off (setup +17.6 ps,
+`make top-final handoff`), which the tile has run through and the top up
+to global route; the tile's timing at sign-off (setup +17.6 ps,
 hold +7.7 ps); the top's 32 scan chains and the scan shift simulation; the
 own checks of flat timing, skew, SLVT share, channels, outline, cell count
 and summed IR drop (`make signoff-own`); and CI.
