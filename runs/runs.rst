@@ -182,7 +182,7 @@ with propagated clocks after it.
      - 67,500 cells, 61.7%, 20.4 mW, IR 0.19%
    * - top_route_01
      - irc_top
-     - global route (crashed after hold repair, no database)
+     - global route (crashed after hold repair; second attempt stopped on GRT-0229; no database)
      - -20.7 (clock tree)
      - -33.9
      - -67.0 (global route, after repair)

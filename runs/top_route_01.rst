@@ -84,10 +84,17 @@ The legalization that followed crashed OpenROAD (signal 11 in
 ``GlobalRouter::addDirtyNet``, called as ``detailed_placement`` moved
 cells): the delay cells and their nets had been made by odb before
 ``global_route -start_incremental``, so the router did not know their nets.
-No global-route database was written and the top was not routed. The stage
-now starts the incremental route ahead of every repair and stops hold
-repair at 1,500 iterations; its rerun had not ended when this record was
-written.
+No global-route database was written and the top was not routed.
+
+A second attempt started the incremental route ahead of every repair and
+stopped hold repair at 1,500 iterations. Its global route matched the first
+(setup -168.4 ps, hold -192.9 ps before repair), but setup repair inside
+the incremental mode stopped on GRT-0229 (vertical edge usage 65535 against
+a limit of 3,400), with setup at -46 ps and about 260 iterations in.
+
+The stage now repairs on the first route's parasitics without the
+incremental mode and routes the whole top again after the repairs. Its run
+had not ended when this record was written.
 
 The placed top with its clock tree (the spine's cells are too small to show
 at this scale), and the spine's centre, x = 330 to 650 um, where the global

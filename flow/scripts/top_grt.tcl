@@ -43,16 +43,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
-# The router follows every change from -start_incremental on. Cells and nets
-# made before it, such as the scan links' delay cells, crashed it in the
-# legalization that followed (signal 11 in addDirtyNet).
-global_route -start_incremental
+# Neither way of following the repairs incrementally served the top: delay
+# cells made by odb before -start_incremental crashed the router in the
+# legalization after it (signal 11 in addDirtyNet), and setup repair inside
+# the incremental mode stopped on GRT-0229 (an edge usage of 65535). The
+# repairs run on the first route's parasitics, and the whole top is routed
+# again after them.
 repair_design
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_design.rpt
-
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 fix_scan_hold [ord::get_db_block] $hold_margin $scan_hold_cell $scan_hold_stage $scan_hold_stages
@@ -61,7 +59,9 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_repair_timing.rpt
+global_connect
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/grt_congestion_repair.rpt
 
 global_connect
 check_placement -verbose

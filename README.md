@@ -79,8 +79,10 @@ Open:
   The latest run reached global route without overflow and repaired hold
   from -192.9 to -67.0 ps, then crashed OpenROAD in the legalization that
   followed (signal 11), since the scan links' delay cells had been made
-  before the router's incremental mode (run top_route_01). The stage is
-  changed; its rerun had not ended at this commit.
+  before the router's incremental mode; a second attempt with every repair
+  inside the incremental mode stopped on GRT-0229 (run top_route_01). The
+  stage now repairs without the incremental mode and routes the top again
+  after the repairs; that run had not ended at this commit.
 - Top clock tree. A trunk of six BUFx24 carries `core_clk` to the die's
   centre, delay cells follow early clock gates and tile clock pins, and the
   tree builder's clock rules are taken off before global routing (they made
