@@ -93,8 +93,12 @@ the incremental mode stopped on GRT-0229 (vertical edge usage 65535 against
 a limit of 3,400), with setup at -46 ps and about 260 iterations in.
 
 The stage now repairs on the first route's parasitics without the
-incremental mode and routes the whole top again after the repairs. Its run
-had not ended when this record was written.
+incremental mode and routes the whole top again after the repairs. In its
+run, setup repair and the scan links' delay cells (10,680) went as before,
+and hold repair was past iteration 1,620 at TNS -9.0 ns after 65 minutes:
+``-max_iterations 1500`` does not bound it. The run had not ended when this
+record was written, and the session's end would stop it before the second
+global route.
 
 The placed top with its clock tree (the spine's cells are too small to show
 at this scale), and the spine's centre, x = 330 to 650 um, where the global

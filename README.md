@@ -82,7 +82,9 @@ Open:
   before the router's incremental mode; a second attempt with every repair
   inside the incremental mode stopped on GRT-0229 (run top_route_01). The
   stage now repairs without the incremental mode and routes the top again
-  after the repairs; that run had not ended at this commit.
+  after the repairs; that run had not ended at this commit, and its hold
+  repair, which takes about 1 h 45 min, is not bounded by
+  `-max_iterations` as the stage intended.
 - Top clock tree. A trunk of six BUFx24 carries `core_clk` to the die's
   centre, delay cells follow early clock gates and tile clock pins, and the
   tree builder's clock rules are taken off before global routing (they made
