@@ -182,10 +182,10 @@ with propagated clocks after it.
      - 67,500 cells, 61.7%, 20.4 mW, IR 0.19%
    * - top_route_01
      - irc_top
-     - global route (crashed after hold repair; second attempt stopped on GRT-0229; no database)
-     - -20.7 (clock tree)
-     - -33.9
-     - -67.0 (global route, after repair)
+     - global route (third attempt; the first crashed, the second stopped on GRT-0229)
+     - -87.8 (global route)
+     - -3,686
+     - -157.5
      - none
      - not run
      - 55,771 cells placed; 10,679 scan-link delay cells

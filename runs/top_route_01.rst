@@ -93,12 +93,30 @@ the incremental mode stopped on GRT-0229 (vertical edge usage 65535 against
 a limit of 3,400), with setup at -46 ps and about 260 iterations in.
 
 The stage now repairs on the first route's parasitics without the
-incremental mode and routes the whole top again after the repairs. In its
-run, setup repair and the scan links' delay cells (10,680) went as before,
-and hold repair was past iteration 1,620 at TNS -9.0 ns after 65 minutes:
-``-max_iterations 1500`` does not bound it. The run had not ended when this
-record was written, and the session's end would stop it before the second
-global route.
+incremental mode and routes the whole top again after the repairs. That
+run (commit 95211dc's stage; 97 minutes) went through: setup repair to
+-26.4 ps, 10,680 delay cells on 5,894 scan links, and hold repair with
+``-max_iterations 1500``, which ran 1,976 iterations, one for each endpoint
+that missed, and stopped at WNS -139.6 ps and TNS -9.0 ns (RSZ-0064) after
+234 buffers. The second global route converged after ten extra
+iterations::
+
+    Layer   Resource   Demand   Usage   Overflow
+    M2      1471614    417837   28.39%  0
+    M3      1999642    460717   23.04%  0
+    M4      1875447    637110   33.97%  0
+    M5      1796785    219389   12.21%  0
+    M6      3104129    395791   12.75%  0
+    M7      5750364     66366    1.15%  0
+
+On its parasitics the top ends the stage at setup WNS -87.8 ps (TNS
+-3,685.6 ps) and hold WNS -157.5 ps, and the global-route database is
+written. Both are far from the margins at which detailed routing should
+start. Hold repair's worst endpoints were a tile's LLR output into a merge
+register behind its clock gate and scan-enable pins of the dealer's
+registers, and setup repair ended on a clock gate's enable
+(``u_merge/u_out_gate``); the paths after the second route were not read.
+The top was not routed.
 
 The placed top with its clock tree (the spine's cells are too small to show
 at this scale), and the spine's centre, x = 330 to 650 um, where the global

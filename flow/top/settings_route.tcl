@@ -4,10 +4,10 @@ set scan_hold_cell HB4xp67_ASAP7_75t_L
 set scan_hold_stage 30
 set scan_hold_stages 6
 # Hold repair at global route took 2,500 iterations and 1 h 45 min (TNS from
-# -31.7 to -2.6 ns, -9.0 ns at iteration 1,500). repair_timing's
-# -max_iterations with this count did not stop it: the repair went past
-# iteration 1,620 at the same pace. The option stays until a bound that
-# works is found.
+# -31.7 to -2.6 ns, -9.0 ns at iteration 1,500). With -max_iterations at
+# this count it ran 1,976 iterations, one for each endpoint that missed, in
+# about 80 minutes, and stopped at -9.0 ns (RSZ-0064); what ended it there
+# is not known.
 set hold_max_iterations 1500
 
 # routing

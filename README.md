@@ -32,8 +32,8 @@ commit `a19d3a7`; the run records are in `runs/`.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +17.6 ps routed (sign-off) | run tile_signoff_02 |
-| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period), -5.3 ps on the latest placement; -20.7 ps after the clock tree; not routed | runs top_place_05, top_route_01 |
-| hold at FF | no violation | tile +7.7 ps routed (sign-off); top -122.9 ps after the clock tree, -67.0 ps after repair at global route (that run then crashed) | runs tile_signoff_02, top_route_01 |
+| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period), -5.3 ps on the latest placement; -20.7 ps after the clock tree; -87.8 ps at global route; not routed | runs top_place_05, top_route_01 |
+| hold at FF | no violation | tile +7.7 ps routed (sign-off); top -122.9 ps after the clock tree, -157.5 ps at global route after repair | runs tile_signoff_02, top_route_01 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
@@ -76,15 +76,12 @@ Open:
   router stopped twice on a flop pin without access point (DRT-1231).
 - Top: not routed, no full `signoff` run, so the flat timing, flat skew,
   summed IR drop and the top's scan shift on final netlists have not run.
-  The latest run reached global route without overflow and repaired hold
-  from -192.9 to -67.0 ps, then crashed OpenROAD in the legalization that
-  followed (signal 11), since the scan links' delay cells had been made
-  before the router's incremental mode; a second attempt with every repair
-  inside the incremental mode stopped on GRT-0229 (run top_route_01). The
-  stage now repairs without the incremental mode and routes the top again
-  after the repairs; that run had not ended at this commit, and its hold
-  repair, which takes about 1 h 45 min, is not bounded by
-  `-max_iterations` as the stage intended.
+  The top's global-route stage crashed once (signal 11, delay cells made
+  before the router's incremental mode) and stopped once on GRT-0229
+  (repairs inside it); it now repairs first and routes the whole top again,
+  and that run ended with a global route without overflow at setup
+  -87.8 ps and hold -157.5 ps on its parasitics (run top_route_01), too far
+  from the margins to start detailed routing.
 - Top clock tree. A trunk of six BUFx24 carries `core_clk` to the die's
   centre, delay cells follow early clock gates and tile clock pins, and the
   tree builder's clock rules are taken off before global routing (they made
