@@ -40,3 +40,22 @@ decaps; the final stage wrote the database, netlists and OpenRCX parasitics,
 KLayout streamed the GDS, and the views were written one corner a session.
 
 ![irc_tile routed (run tile_route_03)](tile_route_03.png)
+
+Repair of the constant drivers on the routed tile
+-------------------------------------------------
+
+Run tile_signoff_02 left slew on 1,317 multiplier inputs behind 13
+inverters and buffers whose input is a tie cell. Two more repair stages were
+tried on this routed database, with only those 13 replaced by tie cells and
+one new tie beside each of their 1,304 other loads (a site clear on each
+side, every routed cell locked during legalization), instead of rebuilding
+all 3,325 ties as the earlier attempts had. Both stopped in the first pass
+of detailed routing on DRT-1231, a pin without access point, on flop pins
+whose nets had not been touched and with no new cell beside them:
+``u_queue/g_entry[2].value[2]$_DFF_P_/SE`` after 51 minutes on 5 threads
+(the same pin as both earlier attempts), and, with that net's wires taken
+off and routed again, ``u_combiner/u_factor_bank/g_bank[0].g_pair[16].pair_q[18]$_DFF_P_/D``
+after 44 minutes on 4 threads. Each pin costs a detailed-routing pass of
+about 45 minutes to find, so the repair was stopped; the stage was left as
+it was, and the replacement stays in the place stage, to be routed with the
+next full run of the tile.

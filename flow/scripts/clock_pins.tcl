@@ -145,3 +145,141 @@ proc delay_early_gates {block clock_port threshold stage_master stage_delay} {
     }
     puts "early clock gates delayed: $delayed of [llength $gates]"
 }
+
+# clock gates of the given master
+# The RTL instantiates the smallest gate. Each drives a gated tree whose root
+# buffer and wire it must charge; at the top's global route an ICGx1 gave a
+# slew of 284 ps and 140 ps of delay there (run top_route_01). Gates are
+# swapped for the given master, which has the same pins, before the tree is
+# built; the caller legalizes afterwards.
+proc size_clock_gates {block master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "size_clock_gates: no master $master_name"
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name] && $name ne $master_name} {
+            if {![$inst swapMaster $master]} {
+                error "size_clock_gates: [$inst getName] not swapped to $master_name"
+            }
+            incr swapped
+        }
+    }
+    puts "clock gates swapped to $master_name: $swapped"
+    return $swapped
+}
+
+# clock gates cloned by location
+# The spine's gated registers spread up to 280 um from their gate (the
+# dealer's stages, the ingress buffers, the merge's columns), and the tree
+# builder balances gated branches against the rest only coarsely: at the
+# top's global route registers of one dealer stage were clocked 200 ps after
+# those of the next (run top_route_01). Each gate whose registers span more
+# than max_span (um) in x or y is cloned, its registers split by halving the
+# longer side at the median until each group fits, and each clone placed at
+# its group's centre; the clones share the gate's clock and enable nets, and
+# a tie cell at an input is copied beside each clone. The caller legalizes.
+proc split_sinks_by_span {sinks max_span min_group} {
+    set xs [lmap s $sinks { lindex $s 1 }]
+    set ys [lmap s $sinks { lindex $s 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $max_span || [llength $sinks] < 2 * $min_group} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat \
+        [split_sinks_by_span [lrange $sorted 0 [expr {$half - 1}]] $max_span $min_group] \
+        [split_sinks_by_span [lrange $sorted $half end] $max_span $min_group]]
+}
+
+proc clone_clock_gates {block max_span min_group} {
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {round($max_span * $dbu)}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set clones 0
+    set cloned_gates 0
+    foreach gate $gates {
+        set gclk [[$gate findITerm GCLK] getNet]
+        if {$gclk eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set groups [split_sinks_by_span $sinks $span $min_group]
+        if {[llength $groups] < 2} {
+            continue
+        }
+        incr cloned_gates
+        set master [$gate getMaster]
+        set index 0
+        foreach group $groups {
+            set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group { lindex $s 1 }]]] / [llength $group])}]
+            set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap s $group { lindex $s 2 }]]] / [llength $group])}]
+            if {$index == 0} {
+                $gate setLocation $cx $cy
+                $gate setPlacementStatus PLACED
+                incr index
+                continue
+            }
+            set name "[$gate getName]_clone$index"
+            set clone [odb::dbInst_create $block $master $name]
+            foreach iterm [$gate getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set tie ""
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                        set tie $driver
+                    }
+                }
+                if {$tie ne ""} {
+                    set tie_inst [odb::dbInst_create $block [[$tie getInst] getMaster] "${name}_[$mterm getName]_tie"]
+                    set net [odb::dbNet_create $block "${name}_[$mterm getName]_tie_net"]
+                    [$tie_inst findITerm [[$tie getMTerm] getName]] connect $net
+                    $tie_inst setLocation $cx $cy
+                    $tie_inst setPlacementStatus PLACED
+                }
+                [$clone findITerm [$mterm getName]] connect $net
+            }
+            set new_gclk [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+            $new_gclk setSigType CLOCK
+            [$clone findITerm GCLK] connect $new_gclk
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $new_gclk
+            }
+            $clone setLocation $cx $cy
+            $clone setPlacementStatus PLACED
+            incr clones
+            incr index
+        }
+    }
+    puts "clock gates cloned: $cloned_gates gates, $clones clones"
+    return $clones
+}

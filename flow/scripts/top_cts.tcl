@@ -22,6 +22,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the tiles' clock pins and the spine's registers are balanced together, with
 # each tile counted at the insertion delay that its timing view gives.
 set block [ord::get_db_block]
+size_clock_gates $block $clock_gate_cell
+clone_clock_gates $block $clock_gate_span $clock_gate_group
+detailed_placement -max_displacement $max_displacement
+# the enables now reach several clones each
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $max_displacement
 lassign [spine_band $block $tile_master] spine_south spine_north
 build_clock_trunk $block core_clk $trunk_buffer $trunk_stages $spine_south $spine_north
 repair_clock_inverters
@@ -52,13 +59,18 @@ report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# setup in functional mode, then hold with the scan enable free, so that the
-# shift paths between flops get their hold buffers too
+# setup in functional mode, then hold in functional mode and in shift mode,
+# with scan_en and test_mode held at 1 as the shift mode's constraints hold
+# them. With scan_en free instead, hold repair also worked on the scan
+# enable's own paths into every SE pin, which no mode times (it is a
+# constant in both): at the top's global route of a trial it spent over
+# 500 iterations on them at -192 ps.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -4,6 +4,13 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# clock gates: the RTL's ICGx1 is too weak for a gated tree spread along the
+# spine (see size_clock_gates)
+set clock_gate_cell ICGx4_ASAP7_75t_R
+# and a gate whose registers span more than this, um, is cloned, with no
+# fewer registers than the second figure a clone (see clone_clock_gates)
+set clock_gate_span 60
+set clock_gate_group 16
 
 # core_clk's trunk along the spine's middle, from the west pin to the centre
 set trunk_buffer BUFx24_ASAP7_75t_L
