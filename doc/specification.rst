@@ -450,6 +450,19 @@ BUFx4 stages; 20 ps at the top, with HB4 delay cells), and ahead of each
 tile clock pin more than 20 ps ahead of the latest one. The skew across the
 hierarchy is measured on the flat design by the project's own script.
 
+At the top's first global route the gated branches were the widest source
+of skew: the RTL's ICGx1 drove its gated tree's root at a 284 ps slew, and
+the registers behind one dealer stage's gate, spread over 280 um, were
+clocked 200 ps after those of the next stage (run top_route_01). The top's
+clock-tree stage therefore swaps every clock gate to ICGx4 and clones each
+gate whose registers span more than 60 um, splitting them at the median of
+the longer side until each group fits and placing each clone at its
+group's centre, before the tree is built; 85 gates become 130. The clones
+share the gate's clock and enable, and the enables are buffered again. The
+first global route of a trial with this stage read setup -82.2 ps and hold
+-99.1 ps before repair, against -168.4 and -192.9 ps without it (run
+top_grt_02).
+
 Configuration crosses from ``fabric_clk`` to ``core_clk`` by a four-phase
 handshake, and status crosses back by another. In each handshake the
 source's data register is never reset, and the destination's acknowledge

@@ -112,11 +112,58 @@ iterations::
 On its parasitics the top ends the stage at setup WNS -87.8 ps (TNS
 -3,685.6 ps) and hold WNS -157.5 ps, and the global-route database is
 written. Both are far from the margins at which detailed routing should
-start. Hold repair's worst endpoints were a tile's LLR output into a merge
+start; it was started all the same (below), to reach a full sign-off run. Hold repair's worst endpoints were a tile's LLR output into a merge
 register behind its clock gate and scan-enable pins of the dealer's
 registers, and setup repair ended on a clock gate's enable
-(``u_merge/u_out_gate``); the paths after the second route were not read.
-The top was not routed.
+(``u_merge/u_out_gate``).
+
+Paths on the global-route database (OpenSTA on its global-route
+parasitics, both corners, functional mode):
+
+* Setup: 104 endpoints miss. 45 start at one multiplier register
+  (``u_inverter/u_mult_b/p[14]``), whose BUFx5 drives a wire rerouted long
+  by the second route (325 ps slew) into an INVx1 with nine loads; the rest
+  are the dealer's data registers, the inverter's rounding and the merge's
+  partial sums, and two clock-gate enables in the merge.
+* Hold: over 1,000 endpoints miss at FF. The dealer's data registers (673,
+  on SI and D) take data from the next dealer stage, whose gate's registers
+  spread over 280 um and were clocked up to 200 ps apart; the ingress
+  buffers (329) likewise; the merge's column registers (186) take the
+  tiles' LLR outputs, but sit behind an ICGx1 driving its tree's root at a
+  284 ps slew, so they were clocked at 1,332 ps at SS, against 690 ps at
+  the tile's pin plus about 280 ps inside the tile.
+
+These led to the clock-gate sizing and cloning of run top_grt_02.
+
+Detailed route
+--------------
+
+The global-route database was detailed-routed as it stood, to take the top
+through its first full sign-off run, on 10 threads (the tile's repairs and
+a trial of the clock-tree stage shared the machine) in 4 h 59 min
+(17,935 s) and 23.5 GB::
+
+    0th optimization iteration   42194 violations
+    1st, 2nd                     14113, 13680
+    3rd to 10th                  3218, 1279, 762, 502, 264, 211, 207, 90
+    11th to 18th (guides tiles)  53, 36, 30, 30, 28, 16, 16, 16
+    19th to 21st (stubborn)      1, 1, 0
+    Total wire length = 1274673 um
+    Total number of vias = 1008935
+
+The last violations sat at x = 398 to 410 um, y = 117 to 131 um in the
+inverter, mostly M3 and M4 spacing to the power straps.
+
+The final stage placed 166,909 fillers and decaps, wrote the database,
+netlists and OpenRCX parasitics, and KLayout merged the tile's GDS (run
+tile_route_03's) into the top's. The trunk's nets had their buffers' names
+(``core_clk_trunk_0`` to ``_4``), which stopped Yosys reading the final
+netlist in sign-off (equiv, rtl, structure and crossings) and made
+OpenSTA read 49 of the SPEF's nodes as pins of the buffers (STA-1652). The
+final stage now renames such nets (five here) and the trunk names its
+nets apart; the final stage was run again with that.
+
+![irc_top routed (run top_route_01)](top_route_01_routed.png)
 
 The placed top with its clock tree (the spine's cells are too small to show
 at this scale), and the spine's centre, x = 330 to 650 um, where the global

@@ -34,7 +34,10 @@ proc build_clock_trunk {block clock_port master_name stages y_low y_high} {
         if {$stage == $stages - 1} {
             set net $root_net
         } else {
-            set net [odb::dbNet_create $block "${clock_port}_trunk_$stage"]
+            # a net of its own name: with the buffer's name, a reader of the
+            # SPEF takes the net's nodes (NAME:N) for the buffer's pins
+            # (STA-1652, run top_route_01)
+            set net [odb::dbNet_create $block "${clock_port}_trunk_net_$stage"]
             $net setSigType CLOCK
         }
         [$buffer findITerm A] connect $previous

@@ -64,7 +64,10 @@ report_worst_slack -min -digits 1
 # them. With scan_en free instead, hold repair also worked on the scan
 # enable's own paths into every SE pin, which no mode times (it is a
 # constant in both): at the top's global route of a trial it spent over
-# 500 iterations on them at -192 ps.
+# 500 iterations on them at -192 ps. The functional pass times the scan
+# links too (SI's hold check does not depend on SE), and the gated
+# registers' links only there: with scan_en at 1 OpenSTA passes no clock
+# edge through a clock gate.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -5,6 +5,25 @@ file mkdir $final_dir
 
 read_db $build_dir/routed.odb
 
+# A net named like an instance stops Yosys reading the netlist ("a signal
+# with the same name was already created") and makes a reader of the SPEF
+# take the net's nodes for the instance's pins: the clock trunk's nets had
+# their buffers' names (run top_route_01). Such nets are renamed; the trunk
+# now names its nets apart.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        set name "[$net getName]_net"
+        if {[$block findNet $name] ne "NULL"} {
+            error "net [$net getName] has an instance's name, and $name is taken"
+        }
+        $net rename $name
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # fill, in both Vt flavours so that every row's implant stays continuous
 filler_placement $fill_cells
 global_connect

@@ -52,16 +52,20 @@ report_worst_slack -min -digits 1
 repair_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-# scan links and hold in shift mode (scan_en and test_mode at 1, as the
-# shift mode's constraints hold them; see the clock-tree stage), then hold
-# in functional mode
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# scan links, then hold in functional mode and in shift mode (scan_en and
+# test_mode at 1, as the shift mode's constraints hold them; see the
+# clock-tree stage). The scan links go first, in functional mode: SI's hold
+# check is timed there too, while with scan_en at 1 OpenSTA passes no clock
+# edge through a clock gate and leaves the gated registers untimed (in a
+# trial, 344 links missed in shift mode, and functional hold repair then
+# spent over 1,500 iterations on the gated registers' SI pins).
 fix_scan_hold [ord::get_db_block] $hold_margin $scan_hold_cell $scan_hold_stage $scan_hold_stages
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $max_displacement
 global_connect
 global_route -congestion_iterations 50 -verbose \
