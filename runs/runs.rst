@@ -189,6 +189,15 @@ with propagated clocks after it.
      - none
      - not run
      - 55,771 cells placed; 10,679 scan-link delay cells
+   * - top_signoff_01
+     - irc_top
+     - full sign-off run (running when recorded)
+     - -103.3
+     - -16,150
+     - -127.8 (FF); -172.1 (SS)
+     - none
+     - 0 (router); drc not yet reported
+     - 893,911 placed cells over both levels
    * - top_grt_02
      - irc_top
      - global route, trial of gate sizing and cloning (repair not finished)
@@ -200,4 +209,4 @@ with propagated clocks after it.
      - 56,079 cells placed; 130 clock gates
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
-cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)".
+cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1".

@@ -38,8 +38,8 @@ reason = "the flow replaces every flop but the reset synchronizers' by a scan fl
 # clock-domain crossings, all inside irc_ahb_regs and its two handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_config_transfer.request", "u_regs.u_config_transfer.acknowledge", "u_regs.u_status_transfer.request", "u_regs.u_status_transfer.acknowledge", "u_regs.u_config_transfer.dst_valid"]
-reason = "four-phase handshakes: each request and acknowledge enters a two-flop irc_sync in the other domain; the core's configuration-valid flag is synchronized into the fabric domain alike"
+from = ["u_regs.u_config_transfer.src_busy", "u_regs.u_config_transfer.acknowledge", "u_regs.u_status_transfer.src_busy", "u_regs.u_status_transfer.acknowledge", "u_regs.u_config_transfer.dst_valid"]
+reason = "four-phase handshakes: each request and acknowledge enters a two-flop irc_sync in the other domain; the core's configuration-valid flag is synchronized into the fabric domain alike. Each request register carries the name of the output that it drives (assign src_busy = request), which synthesis keeps"
 
 [[crossing]]
 scheme = "qualified"

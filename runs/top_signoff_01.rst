@@ -1,0 +1,47 @@
+Top sign-off 1
+==============
+
+``signoff run signoff/irc_top.toml --record -j 6`` on the final top of run
+top_route_01 (flow of commit 6ea314a, RTL of bff9964), with the views,
+netlist and GDS of run tile_route_03's tile. An earlier start of the same
+run stopped at equiv, rtl, structure and crossings because the clock
+trunk's nets had their buffers' names (Yosys: "a signal with the same name
+was already created"); the final stage was run again with those nets
+renamed, and crossings then failed only because the handshakes' request
+registers keep the name of the output that they drive (``src_busy``), which
+the crossing entry now names. The run below started after both.
+
+This record was written while the run was still going; the checks listed
+had finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, placement, grid, crossings, bench,
+       parasitics, macros, corners, coverage
+     - pass
+   * - antenna, frozen, rebuilt
+     - not applicable
+   * - slack
+     - fails: setup -103.3 ps at SS in functional mode (494 of 25,314
+       endpoints, 16.2 ns in all), worst ``u_merge/token[65]`` to
+       ``u_merge/partial[58]``; hold -172.1 ps at SS, -142.6 ps at TT and
+       -127.8 ps at FF (up to 1,793 endpoints at FF), worst
+       ``u_tile[0]/tok_llr[57]`` into ``u_merge/g_column[0].llr_q[57]``,
+       the same in shift mode
+   * - electrical
+     - fails on slew: 862 pins over 0.32 ns at SS (409 at TT, 402 at FF),
+       worst 2.703 ns at ``u_inverter/u_mult_b/_8112_/A2``, behind
+       constant inverters as in the tile
+   * - gatesim
+     - fails, 0 of 20: every run, on the synthesized and on the final
+       netlist, stops at the first clock edge on the assertion of
+       ``irc_factor_bank`` (``fw_addr < 18``) inside a tile, which the
+       gate-level top runs from RTL; random starting values trip it before
+       the reset has acted
+
+The hold misses are the paths read at global route (run top_route_01): the
+merge's column registers behind a weak clock gate, clocked about 250 ps
+after the tiles' registers. Setup misses through the merge and the dealer.

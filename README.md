@@ -17,39 +17,47 @@ levels, and the RTL is frozen at commit `bff9964` (the specification,
 section RTL freeze). The tile is routed without router markers, streamed to
 GDS, has its views, and has been through two full `signoff` runs; the second
 (run tile_signoff_02) misses only slew behind 13 tie-driven inverters,
-listed in `signoff/pending`. The top has a clock trunk, its tree and a
-global route without overflow, but the global-route stage crashed after its
-repairs, so the top has not been routed or through a full `signoff` run;
-the top's routing and sign-off are the open work. What follows says which
-figures come from which run.
+listed in `signoff/pending`. The top is routed without router markers from
+a global route that missed setup by 87.8 ps and hold by 157.5 ps (run
+top_route_01), filled, streamed to GDS with the tile's merged in, and has its
+hand-off views; its first full `signoff` run (run top_signoff_01) is
+described below as far as it has gone. A trial of a new clock-tree stage for
+the top (gate sizing and cloning) halved both misses at global route (run
+top_grt_02) and has not been routed. What follows says which figures come
+from which run.
 
 ## Targets and results
 
-Figures come from the runs named, on the flow of commit `a02ef60` (tile) and
-`c2b2cae` (top's placement, tree and global route), the RTL of commit `bff9964` and the bench of
-commit `a19d3a7`; the run records are in `runs/`.
+Figures come from the runs named, on the flow of commit `a02ef60` (tile),
+`c2b2cae` (top's placement, tree and global route) and `6ea314a` (top's
+detailed route and final stage), the RTL of commit `bff9964` and the bench
+of commit `a19d3a7`; the run records are in `runs/`. The top's sign-off
+figures come from the run of `signoff run signoff/irc_top.toml --record`
+on the final top of run top_route_01, which was still running at this
+commit (run top_signoff_01): the checks it had finished are given.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +17.6 ps routed (sign-off) | run tile_signoff_02 |
-| compute clock at SS, top | 1.0 GHz | WNS -1.1 ps at placement (within 5% of the period), -5.3 ps on the latest placement; -20.7 ps after the clock tree; -87.8 ps at global route; not routed | runs top_place_05, top_route_01 |
-| hold at FF | no violation | tile +7.7 ps routed (sign-off); top -122.9 ps after the clock tree, -157.5 ps at global route after repair | runs tile_signoff_02, top_route_01 |
+| compute clock at SS, top | 1.0 GHz | routed: WNS -103.3 ps, 494 of 25,314 endpoints (sign-off); -87.8 ps at global route; a trial of the new clock-tree stage read -82.2 ps at global route before repair, against -168.4 ps | runs top_signoff_01, top_route_01, top_grt_02 |
+| hold at FF | no violation | tile +7.7 ps routed (sign-off); top routed -127.8 ps at FF and -172.1 ps at SS (sign-off) | runs tile_signoff_02, top_signoff_01 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
-| compute-clock skew across the hierarchy | 100 ps | not measured on the flat design (no routed top); in the tile 44 ps (sign-off); at the top's tree the tiles' clock pins spread 65 ps before balancing, and the spine's registers at SS arrive about 1,060 ps after the pin, gated branches within 60 ps of the ungated mean | runs tile_signoff_02, top_route_01 |
+| compute-clock skew across the hierarchy | 100 ps | 337.8 ps on the flat routed design (453.4 ps between launch and capture pairs); in the tile 44 ps (sign-off) | `make signoff-own-skew` on the final databases of runs tile_route_03 and top_route_01; run tile_signoff_02 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` with OWN_TILE_DB and OWN_TOP_DB set to the routed tile of run tile_route_03 and the top's clock tree database of run top_route_01 |
-| placed cells | about 402,000 | 878,906: the tile twelve times and the top before its 10,679 scan-link delay cells | same |
+| SLVT share | at most 25% of cells | 0% at both levels | `make signoff-own-layout` on the final databases of runs tile_route_03 and top_route_01 |
+| placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
+| top sign-off | SIGNOFF PASS | running at this commit; failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners | run top_signoff_01 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_02 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
 | four-state reset check | no unknown control output | passes | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_03 (7,005 flops); top 32 chains passed on an earlier placed top | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_03 (7,005 flops); top 32 chains passed on an earlier placed top, and are being run on the final top | `make scan-shift` |
 
 ## What is closed and what is open
 
@@ -60,8 +68,7 @@ every unit against the model; the self-checking top-level bench; coverage
 above 90% at both levels and the mutant quotas, in CI; the four-state reset
 check; constraints for both levels and both modes; the flow stages from
 synthesis to GDS and views for both levels (`make tile-final tile-views`,
-`make top-final handoff`), which the tile has run through and the top up
-to global route; the tile's timing at sign-off (setup +17.6 ps,
+`make top-final handoff`), which both levels have run through; the tile's timing at sign-off (setup +17.6 ps,
 hold +7.7 ps); the top's 32 scan chains and the scan shift simulation; the
 own checks of flat timing, skew, SLVT share, channels, outline, cell count
 and summed IR drop (`make signoff-own`); and CI.
@@ -73,27 +80,33 @@ Open:
   SS; run tile_signoff_02). The flow now replaces them by tie cells
   after placement, ahead of `repair_tie_fanout`; the tile has not been
   routed with it yet. Done as a repair on the routed database instead, the
-  router stopped twice on a flop pin without access point (DRT-1231).
-- Top: not routed, no full `signoff` run, so the flat timing, flat skew,
-  summed IR drop and the top's scan shift on final netlists have not run.
-  The top's global-route stage crashed once (signal 11, delay cells made
-  before the router's incremental mode) and stopped once on GRT-0229
-  (repairs inside it); it now repairs first and routes the whole top again,
-  and that run ended with a global route without overflow at setup
-  -87.8 ps and hold -157.5 ps on its parasitics (run top_route_01), too far
-  from the margins to start detailed routing.
-- Top clock tree. A trunk of six BUFx24 carries `core_clk` to the die's
-  centre, delay cells follow early clock gates and tile clock pins, and the
-  tree builder's clock rules are taken off before global routing (they made
-  the router drop them net by net for over an hour). The tree still has
-  long single wires repaired by buffers and gated branches whose ICG
-  enables miss setup; hold after the tree at FF missed by up to 141 ps,
-  mostly on scan links between branches, which now get delay cells at SI
-  (5,894 links, 10,679 HB4 cells) ahead of hold repair.
+  router stopped four times on untouched flop pins without access point
+  (DRT-1231; run tile_route_03).
+- Top sign-off (run top_signoff_01, still running at this commit). Setup
+  misses by 103.3 ps at SS, hold by 172.1 ps at SS and 127.8 ps at FF,
+  slew by 862 pins behind constant inverters (fixed in the place stage, not
+  routed), and every gate-level simulation stops at the first edge on the
+  tile RTL's factor-bank assertion, which, unlike the spine's, is not held
+  back until the reset has acted. Each is a row in `signoff/pending`. The
+  top was routed from a global route that missed by 87.8 ps (setup) and
+  157.5 ps (hold), to reach this first full run; its detailed route took
+  4 h 59 min on 10 threads and ended with no violations (run
+  top_route_01).
+- Top clock tree. The flat skew is 337.8 ps against 100 ps. At global route
+  the gated branches were the cause: an ICGx1 drove each gated tree, and
+  one dealer stage's registers, spread over 280 um, were clocked 200 ps
+  after the next stage's. The clock-tree stage now sizes the gates to ICGx4
+  and clones each gate whose registers span more than 60 um (85 gates
+  become 130), and repairs hold without freeing the scan enable. Its trial
+  from floorplan read setup -82.2 ps and hold -99.1 ps at the first global
+  route, before repair (against -168.4 and -192.9), but has not been routed
+  (run top_grt_02). The trunk, delay cells after early gates and tile
+  pins, and the removal of the tree builder's clock rules before global
+  routing stay.
 - Size. The tile has 67,500 placed cells against the planned 24,000 (ties
-  and scan port buffers added 2,500 since the last count) and the spine
-  about 55,000 before the 10,679 scan-link delay cells, against 18,000, so
-  the block holds about 876,000 cells against the planned 402,000
+  and scan port buffers added 2,500 since the last count) and the routed
+  spine about 84,000 with its scan-link and hold cells, against 18,000, so
+  the block holds about 894,000 cells against the planned 402,000
   at the smallest tile count of 12 (the specification, section Size and
   tile count).
 - The tree builder dropped one clock gate's CLK pin in the tile in every
@@ -102,9 +115,10 @@ Open:
 - Five mutants survive, each traced as unobservable at the outputs; the
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
-- The own layout check ran on the routed tile and the top's clock tree
-  database (placed cells fail: 878,906 against 402,000); flat timing, flat
-  skew and summed IR drop need the top's final database and have not run.
+- Own checks on the final databases: SLVT share, channels, outline and
+  tile utilization pass; placed cells fail (893,911 against 402,000) and
+  flat skew fails (337.8 ps). Flat timing was running at this commit, and
+  the summed IR drop waits for the top's sign-off report.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
