@@ -42,6 +42,25 @@ had finished.
        gate-level top runs from RTL; random starting values trip it before
        the reset has acted
 
+   * - power, lvs, exceptions, constrained, sdc
+     - pass (lvs: ASAP7 has no LVS deck; metal and vias traced to the
+       cells' pins, the tile not checked inside)
+   * - equiv
+     - fails on macros: 48 of 3,900 tile inputs differ from the synthesized
+       netlist, all ``u_tile[*]/scan_in[*]``, which the flow stitches after
+       synthesis
+   * - rtl
+     - fails: 1,728 of 10,295 registers' next states differ from the RTL
+       (``u_inverter``, ``u_dealer``), 430 RTL and 424 netlist registers
+       without a partner, and 50 tile scan inputs; not yet read
+   * - ir
+     - fails: VDD 2.10% (limit 2%) at ``u_tile[10]``, VSS 9.80% (68.6 mV)
+       at a spine cell at (710.7, 139.6) um
+   * - clocks
+     - fails: port skew 104.2 ps at SS (limit 50 ps; 479 of 743 port
+       registers), clock slew 318.6 ps at TT (limit 60 ps) on 252 pins
+       behind the inverter's multiplier gate
+
 The hold misses are the paths read at global route (run top_route_01): the
 merge's column registers behind a weak clock gate, clocked about 250 ps
 after the tiles' registers. Setup misses through the merge and the dealer.

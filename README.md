@@ -51,13 +51,13 @@ commit (run top_signoff_01): the checks it had finished are given.
 | placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
-| top sign-off | SIGNOFF PASS | running at this commit; failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners | run top_signoff_01 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top not measured | run tile_signoff_02 |
+| top sign-off | SIGNOFF PASS | running at this commit (drc, routing, mutants and record not yet reported); failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc | run top_signoff_01 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top VDD 2.10%, VSS 9.80% at one spine cell | runs tile_signoff_02, top_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
 | four-state reset check | no unknown control output | passes | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_03 (7,005 flops); top 32 chains passed on an earlier placed top, and are being run on the final top | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_03 (7,005 flops); top 32 chains pass on the final top of run top_route_01 (94,747 scan flops) | `make scan-shift` |
 
 ## What is closed and what is open
 
@@ -87,7 +87,12 @@ Open:
   slew by 862 pins behind constant inverters (fixed in the place stage, not
   routed), and every gate-level simulation stops at the first edge on the
   tile RTL's factor-bank assertion, which, unlike the spine's, is not held
-  back until the reset has acted. Each is a row in `signoff/pending`. The
+  back until the reset has acted. Static IR drop reads 2.10% on VDD and
+  9.80% on VSS (one spine cell, a part of the grid not yet read), port
+  skew 104.2 ps against 50, clock slew 318.6 ps behind the inverter's
+  multiplier gate, and equiv and rtl differ on the tiles' scan inputs
+  (stitched after synthesis), rtl also on 1,728 spine registers, not yet
+  read. Each is a row in `signoff/pending`. The
   top was routed from a global route that missed by 87.8 ps (setup) and
   157.5 ps (hold), to reach this first full run; its detailed route took
   4 h 59 min on 10 threads and ended with no violations (run
