@@ -26,6 +26,18 @@ has not yet been through a full sign-off run, so the freeze comes ahead of
 it. From here on, a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and its commit gives that reason.
 
+Changes after the freeze:
+
+* ``irc_factor_bank`` takes the reset only to arm its assertion, once the
+  reset has been low for eight cycles. The top's first sign-off run
+  (run top_signoff_01) failed every gate-level simulation at the first
+  clock edge, where random starting values tripped the assertion inside a
+  tile before the reset had acted. Arming it at the first low reset, as
+  the spine's modules do, was not enough: the tile's reset passes up to
+  seven registers from the pin, whose starting values read as a reset one
+  cycle long in one of the random starts. No logic changes, and the
+  netlists of both levels stay as they are.
+
 Data flow
 ---------
 

@@ -45,6 +45,7 @@ module irc_combiner (
 
     irc_factor_bank u_factor_bank (
         .clk        (core_clk),
+        .rst_n      (rst_n),
         .scan_en    (scan_en),
         .fw_valid   (fw_valid),
         .fw_bank    (fw_bank),

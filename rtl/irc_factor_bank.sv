@@ -1,5 +1,6 @@
 module irc_factor_bank (
     input  logic        clk,
+    input  logic        rst_n,        // arms the checks only
     input  logic        scan_en,
 
     input  logic        fw_valid,
@@ -19,8 +20,29 @@ module irc_factor_bank (
     logic [17:0] entry [2][36];
     logic [5:0] exponent [2];
 
+    // The check below holds once the reset has acted. The tile's reset comes
+    // through up to seven registers from the pin, whose starting values can
+    // read as a short reset before the real one arrives, so the check is
+    // armed by a reset of eight cycles or more. These variables start at 0
+    // in simulation and drive no logic, so synthesis removes them.
+    bit [3:0] reset_cycles = 4'd0;
+    bit checks_armed = 1'b0;
+
     always_ff @(posedge clk) begin
-        assert (!fw_valid || fw_addr < 5'd18);
+        if (rst_n) begin
+            reset_cycles <= 4'd0;
+        end else if (reset_cycles != 4'd8) begin
+            reset_cycles <= reset_cycles + 4'd1;
+        end
+        if (reset_cycles == 4'd8) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (checks_armed) begin
+            assert (!fw_valid || fw_addr < 5'd18);
+        end
     end
 
     // one clock gate per beat address, so that no entry needs a hold multiplexer

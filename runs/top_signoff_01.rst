@@ -61,6 +61,14 @@ had finished.
        registers), clock slew 318.6 ps at TT (limit 60 ps) on 252 pins
        behind the inverter's multiplier gate
 
+With ``irc_factor_bank``'s assertion armed only by a reset of eight cycles
+or more (the specification, section RTL freeze), ``signoff run
+signoff/irc_top.toml --only gatesim`` on the same netlists, in a build folder
+of its own, passed all 20 runs in 648 s. The full run above had read the
+earlier RTL for bench, gatesim and coverage; the RTL changed in the working
+tree while its later checks (rtl, mutants) were running, in that assertion
+alone.
+
 The hold misses are the paths read at global route (run top_route_01): the
 merge's column registers behind a weak clock gate, clocked about 250 ps
 after the tiles' registers. Setup misses through the merge and the dealer.

@@ -21,6 +21,7 @@ int main(int argc, char** argv) {
     uint64_t errors = 0;
     const int cycles = 200000;
 
+    dut.rst_n = 0;  // arms the module's checks at the first edge
     dut.scan_en = 0;
     dut.fw_valid = 0;
     for (int cycle = 0; cycle < cycles; cycle++) {

@@ -13,8 +13,9 @@ between them.
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and the flow through clock trees, routing, GDS and views exist for both
-levels, and the RTL is frozen at commit `bff9964` (the specification,
-section RTL freeze). The tile is routed without router markers, streamed to
+levels, and the RTL is frozen at commit `bff9964`, with one change since,
+which arms a tile assertion later for the top's gate-level simulation (the
+specification, section RTL freeze). The tile is routed without router markers, streamed to
 GDS, has its views, and has been through two full `signoff` runs; the second
 (run tile_signoff_02) misses only slew behind 13 tie-driven inverters,
 listed in `signoff/pending`. The top is routed without router markers from
@@ -51,7 +52,7 @@ commit (run top_signoff_01): the checks it had finished are given.
 | placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
-| top sign-off | SIGNOFF PASS | running at this commit (drc, routing, mutants and record not yet reported); failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc | run top_signoff_01 |
+| top sign-off | SIGNOFF PASS | running at this commit (drc and record not yet reported); failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge; with the RTL change that arms it after eight reset cycles, `--only gatesim` passes 20 of 20), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc, routing, mutants | run top_signoff_01 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top VDD 2.10%, VSS 9.80% at one spine cell | runs tile_signoff_02, top_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
@@ -82,12 +83,13 @@ Open:
   routed with it yet. Done as a repair on the routed database instead, the
   router stopped four times on untouched flop pins without access point
   (DRT-1231; run tile_route_03).
-- Top sign-off (run top_signoff_01, still running at this commit). Setup
+- Top sign-off (run top_signoff_01, still running at this commit; drc and record not yet reported). Setup
   misses by 103.3 ps at SS, hold by 172.1 ps at SS and 127.8 ps at FF,
   slew by 862 pins behind constant inverters (fixed in the place stage, not
-  routed), and every gate-level simulation stops at the first edge on the
-  tile RTL's factor-bank assertion, which, unlike the spine's, is not held
-  back until the reset has acted. Static IR drop reads 2.10% on VDD and
+  routed). Every gate-level simulation stopped at the first edge on the
+  tile RTL's factor-bank assertion, which random starting values tripped
+  before the reset had acted; the assertion is now armed after eight reset
+  cycles, and gatesim alone then passed 20 of 20. Static IR drop reads 2.10% on VDD and
   9.80% on VSS (one spine cell, a part of the grid not yet read), port
   skew 104.2 ps against 50, clock slew 318.6 ps behind the inverter's
   multiplier gate, and equiv and rtl differ on the tiles' scan inputs
