@@ -191,19 +191,19 @@ with propagated clocks after it.
      - 55,771 cells placed; 10,679 scan-link delay cells
    * - top_signoff_01
      - irc_top
-     - full sign-off run (running when recorded)
+     - full sign-off run, drc unfinished (102 of 490 windows), no verdict
      - -103.3
      - -16,150
      - -127.8 (FF); -172.1 (SS)
      - none
-     - 0 (router); drc not yet reported
+     - 0 (router); drc unfinished
      - 893,911 placed cells over both levels
    * - top_grt_02
      - irc_top
-     - global route, trial of gate sizing and cloning (repair not finished)
-     - -82.2 (global route, before repair)
-     - not read
-     - -99.1 (before repair)
+     - global route, trial of gate sizing and cloning (no database: the stage stopped on its edited script)
+     - -69.6 (global route; -82.2 before repair)
+     - -3,230
+     - -93.3 (-99.1 before repair)
      - none
      - not run
      - 56,079 cells placed; 130 clock gates

@@ -56,7 +56,20 @@ Setup repair inserted 89 buffers and left 463 endpoints (RSZ-0062). In shift
 mode, the scan-link step found only 344 links under the margin (352 delay
 cells) and hold repair 163 endpoints (415 buffers): with scan_en at 1,
 OpenSTA passes no clock edge through a clock gate, so the gated registers'
-links were left to the functional pass, which was still running past 1,500
-iterations (WNS -54.3 ps on ``u_reduce/g_east[0].partial[21]`` SI) when
-this record was written. The stage now puts the scan-link step in
+links were left to the functional pass. That pass found 4,730 endpoints,
+ran over 4,000 iterations (``-max_iterations 1500`` did not bound it), and
+stopped on one it could not mend (RSZ-0064) at WNS -54.3 ps on
+``u_reduce/g_east[0].partial[21]`` SI, after which the second global route
+converged without overflow (1,445,582 um). On its parasitics the stage
+ended at::
+
+                  run top_route_01   this run
+    setup WNS     -87.8 ps           -69.6 ps
+    setup TNS     -3,685.6 ps        -3,230.1 ps
+    hold WNS      -157.5 ps          -93.3 ps
+
+The stage then stopped with a Tcl error (``invalid command name "ent"``)
+one command before writing its database: its script had been edited while
+it ran, and OpenROAD reads the script as it goes. No global-route database
+was written, 3 h 53 min into the stage. The edit put the scan-link step in
 functional mode, ahead of both hold passes; that order has not been run.

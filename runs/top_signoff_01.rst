@@ -11,8 +11,10 @@ renamed, and crossings then failed only because the handshakes' request
 registers keep the name of the output that they drive (``src_busy``), which
 the crossing entry now names. The run below started after both.
 
-This record was written while the run was still going; the checks listed
-had finished.
+Every check but drc reported. drc splits the top into 490 windows; after an
+hour at six jobs it had checked 102 (about 1.7 windows a minute), so it
+could not end within the session, and the run gives no verdict and wrote no
+figures to ``runs/signoff.csv``. The figures below are from its log.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +44,10 @@ had finished.
        gate-level top runs from RTL; random starting values trip it before
        the reset has acted
 
+   * - routing, mutants
+     - pass
+   * - drc
+     - not reported (102 of 490 windows checked when this was written)
    * - power, lvs, exceptions, constrained, sdc
      - pass (lvs: ASAP7 has no LVS deck; metal and vias traced to the
        cells' pins, the tile not checked inside)
@@ -68,6 +74,15 @@ of its own, passed all 20 runs in 648 s. The full run above had read the
 earlier RTL for bench, gatesim and coverage; the RTL changed in the working
 tree while its later checks (rtl, mutants) were running, in that assertion
 alone.
+
+The project's own checks on the same final databases (``make
+signoff-own``): flat timing, with each tile by its netlist and parasitics,
+setup -107.1 ps at SS and hold -128.9 ps at FF in functional mode, shift
+setup +485.2 ps and hold -128.9 ps; flat compute-clock skew 337.8 ps
+(453.4 ps between launch and capture pairs, limit 100 ps); SLVT 0% at both
+levels, channels 9.774 um, outline 4.000, tile utilization 61.3%, placed
+cells 893,911 (fails against 402,000). The summed IR drop needs the top's
+report and did not run.
 
 The hold misses are the paths read at global route (run top_route_01): the
 merge's column registers behind a weak clock gate, clocked about 250 ps

@@ -21,10 +21,10 @@ GDS, has its views, and has been through two full `signoff` runs; the second
 listed in `signoff/pending`. The top is routed without router markers from
 a global route that missed setup by 87.8 ps and hold by 157.5 ps (run
 top_route_01), filled, streamed to GDS with the tile's merged in, and has its
-hand-off views; its first full `signoff` run (run top_signoff_01) is
-described below as far as it has gone. A trial of a new clock-tree stage for
-the top (gate sizing and cloning) halved both misses at global route (run
-top_grt_02) and has not been routed. What follows says which figures come
+hand-off views; its first full `signoff` run (run top_signoff_01)
+reported every check but drc, which had not ended at this commit. A trial of a new clock-tree stage for
+the top (gate sizing and cloning) took the misses at global route to -69.6 ps and -93.3 ps (run top_grt_02),
+but its stage stopped before writing its database. What follows says which figures come
 from which run.
 
 ## Targets and results
@@ -34,14 +34,15 @@ Figures come from the runs named, on the flow of commit `a02ef60` (tile),
 detailed route and final stage), the RTL of commit `bff9964` and the bench
 of commit `a19d3a7`; the run records are in `runs/`. The top's sign-off
 figures come from the run of `signoff run signoff/irc_top.toml --record`
-on the final top of run top_route_01, which was still running at this
-commit (run top_signoff_01): the checks it had finished are given.
+on the final top of run top_route_01 (run top_signoff_01): every check but
+drc reported, and drc, at 102 of 490 windows after an hour, was still
+running at this commit; the run gives no verdict and wrote no record.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +17.6 ps routed (sign-off) | run tile_signoff_02 |
-| compute clock at SS, top | 1.0 GHz | routed: WNS -103.3 ps, 494 of 25,314 endpoints (sign-off); -87.8 ps at global route; a trial of the new clock-tree stage read -82.2 ps at global route before repair, against -168.4 ps | runs top_signoff_01, top_route_01, top_grt_02 |
-| hold at FF | no violation | tile +7.7 ps routed (sign-off); top routed -127.8 ps at FF and -172.1 ps at SS (sign-off) | runs tile_signoff_02, top_signoff_01 |
+| compute clock at SS, top | 1.0 GHz | routed: WNS -103.3 ps, 494 of 25,314 endpoints (sign-off, tile by its views); -107.1 ps flat; -87.8 ps at global route; a trial of the new clock-tree stage ended its global-route stage at -69.6 ps | runs top_signoff_01, top_route_01, top_grt_02; `make signoff-own-flat` |
+| hold at FF | no violation | tile +7.7 ps routed (sign-off); top routed -127.8 ps at FF and -172.1 ps at SS (sign-off), -128.9 ps flat at FF in both modes; the trial stage ended at -93.3 ps at global route | runs tile_signoff_02, top_signoff_01, top_grt_02; `make signoff-own-flat` |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
@@ -52,7 +53,7 @@ commit (run top_signoff_01): the checks it had finished are given.
 | placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
-| top sign-off | SIGNOFF PASS | running at this commit (drc and record not yet reported); failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge; with the RTL change that arms it after eight reset cycles, `--only gatesim` passes 20 of 20), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc, routing, mutants | run top_signoff_01 |
+| top sign-off | SIGNOFF PASS | no verdict: drc had checked 102 of 490 windows in an hour at six jobs when the session's time ran short, so the run will not end in it and writes no record; failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge; with the RTL change that arms it after eight reset cycles, `--only gatesim` passes 20 of 20), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc, routing, mutants | run top_signoff_01 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top VDD 2.10%, VSS 9.80% at one spine cell | runs tile_signoff_02, top_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
@@ -83,7 +84,9 @@ Open:
   routed with it yet. Done as a repair on the routed database instead, the
   router stopped four times on untouched flop pins without access point
   (DRT-1231; run tile_route_03).
-- Top sign-off (run top_signoff_01, still running at this commit; drc and record not yet reported). Setup
+- Top sign-off (run top_signoff_01): every check but drc reported; drc had
+  checked 102 of 490 windows in an hour at six jobs and was still running
+  at this commit, so the run has no verdict and wrote no record. Setup
   misses by 103.3 ps at SS, hold by 172.1 ps at SS and 127.8 ps at FF,
   slew by 862 pins behind constant inverters (fixed in the place stage, not
   routed). Every gate-level simulation stopped at the first edge on the
@@ -106,8 +109,10 @@ Open:
   and clones each gate whose registers span more than 60 um (85 gates
   become 130), and repairs hold without freeing the scan enable. Its trial
   from floorplan read setup -82.2 ps and hold -99.1 ps at the first global
-  route, before repair (against -168.4 and -192.9), but has not been routed
-  (run top_grt_02). The trunk, delay cells after early gates and tile
+  route, before repair (against -168.4 and -192.9), and ended the stage at
+  -69.6 ps and -93.3 ps (against -87.8 and -157.5), but stopped on its own
+  script, edited while it ran, one command before writing the database
+  (run top_grt_02); it has to be run again. The trunk, delay cells after early gates and tile
   pins, and the removal of the tree builder's clock rules before global
   routing stay.
 - Size. The tile has 67,500 placed cells against the planned 24,000 (ties
@@ -123,9 +128,11 @@ Open:
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
 - Own checks on the final databases: SLVT share, channels, outline and
-  tile utilization pass; placed cells fail (893,911 against 402,000) and
-  flat skew fails (337.8 ps). Flat timing was running at this commit, and
-  the summed IR drop waits for the top's sign-off report.
+  tile utilization pass; placed cells fail (893,911 against 402,000), flat
+  skew fails (337.8 ps), and flat timing fails (setup -107.1 ps at SS,
+  hold -128.9 ps at FF; shift-mode setup +485.2 ps). The summed IR drop
+  reads the top's sign-off report, which the unfinished run has not
+  written, so it has not run.
 - No locked limit was found to misstate the requirements.
 
 ## Building and testing
