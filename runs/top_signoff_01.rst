@@ -13,7 +13,7 @@ the crossing entry now names. The run below started after both.
 
 Every check but drc reported. drc splits the top into 490 windows; after an
 hour at six jobs it had checked 102 (about 1.7 windows a minute), so it
-could not end within the session, and the run gives no verdict and wrote no
+was about four hours from its end when this record was written; the run gives no verdict and wrote no
 figures to ``runs/signoff.csv``. The figures below are from its log.
 
 .. list-table::
