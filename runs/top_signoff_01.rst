@@ -67,6 +67,12 @@ figures to ``runs/signoff.csv``. The figures below are from its log.
        registers), clock slew 318.6 ps at TT (limit 60 ps) on 252 pins
        behind the inverter's multiplier gate
 
+With the tiles' scan inputs held at 0 in the comparison (they are
+stitched after synthesis, and the tiles do not read them with scan_en at
+0), ``signoff run signoff/irc_top.toml --only equiv`` in a build folder of
+its own passed every item but the pending row that it made stale, which is
+removed.
+
 With ``irc_factor_bank``'s assertion armed only by a reset of eight cycles
 or more (the specification, section RTL freeze), ``signoff run
 signoff/irc_top.toml --only gatesim`` on the same netlists, in a build folder

@@ -30,7 +30,9 @@ lib = { slow = "$tile_views/irc_tile_ss.lib", typical = "$tile_views/irc_tile_tt
 gds = "build/tile/final/irc_tile.gds"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+# The tiles' scan inputs are stitched after synthesis; with scan_en at 0 the
+# tiles do not read them, so both netlists are compared with them at 0.
+hold = { scan_en = 0, test_mode = 0, "irc_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop but the reset synchronizers' by a scan flop and stitches 32 chains; scan_out is tied low in the RTL"

@@ -53,7 +53,7 @@ running at this commit; the run gives no verdict and wrote no record.
 | placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | FAIL: electrical (slew), and two checks that fail only on pending rows that no longer fail, since removed; 24 checks pass, DRC, LVS, routing, gatesim and timing among them; 20.4 mW | run tile_signoff_02 |
-| top sign-off | SIGNOFF PASS | no verdict yet: drc had checked 102 of 490 windows in an hour at six jobs when this commit was made, about four hours short of its end, so the run has written no record; failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge; with the RTL change that arms it after eight reset cycles, `--only gatesim` passes 20 of 20), equiv and rtl (tile scan inputs; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc, routing, mutants | run top_signoff_01 |
+| top sign-off | SIGNOFF PASS | no verdict yet: drc had checked 102 of 490 windows in an hour at six jobs when this commit was made, about four hours short of its end, so the run has written no record; failed so far: slack, electrical (slew), gatesim (a tile assertion at the first edge; with the RTL change that arms it after eight reset cycles, `--only gatesim` passes 20 of 20), equiv and rtl (tile scan inputs, stitched after synthesis: with them held at 0 in the comparison, `--only equiv` passes; rtl also 1,728 registers), ir, clocks (port skew, clock slew); passed so far: lock, size, design, structure, placement, grid, crossings, bench, parasitics, macros, corners, coverage, power, lvs, exceptions, constrained, sdc, routing, mutants | run top_signoff_01 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.19%; top VDD 2.10%, VSS 9.80% at one spine cell | runs tile_signoff_02, top_signoff_01 |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
@@ -95,9 +95,10 @@ Open:
   cycles, and gatesim alone then passed 20 of 20. Static IR drop reads 2.10% on VDD and
   9.80% on VSS (one spine cell, a part of the grid not yet read), port
   skew 104.2 ps against 50, clock slew 318.6 ps behind the inverter's
-  multiplier gate, and equiv and rtl differ on the tiles' scan inputs
-  (stitched after synthesis), rtl also on 1,728 spine registers, not yet
-  read. Each is a row in `signoff/pending`. The
+  multiplier gate, and equiv and rtl differed on the tiles' scan inputs
+  (stitched after synthesis; now held at 0 in the comparison, with which
+  `--only equiv` passes), rtl also on 1,728 spine registers whose netlist
+  names do not follow the RTL's. Each is a row in `signoff/pending`. The
   top was routed from a global route that missed by 87.8 ps (setup) and
   157.5 ps (hold), to reach this first full run; its detailed route took
   4 h 59 min on 10 threads and ended with no violations (run
