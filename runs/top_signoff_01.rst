@@ -71,7 +71,9 @@ With the tiles' scan inputs held at 0 in the comparison (they are
 stitched after synthesis, and the tiles do not read them with scan_en at
 0), ``signoff run signoff/irc_top.toml --only equiv`` in a build folder of
 its own passed every item but the pending row that it made stale, which is
-removed.
+removed. ``--only rtl`` with the same hold still fails on the 1,728
+registers and on two tile inputs, ``u_tile[0]/tok_pop`` and
+``u_tile[1]/tok_pop``, whose drivers it finds no partner for.
 
 With ``irc_factor_bank``'s assertion armed only by a reset of eight cycles
 or more (the specification, section RTL freeze), ``signoff run
