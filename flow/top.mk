@@ -26,13 +26,15 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/reports/place_summary.txt
 top-cts: $(TOP_BUILD)/cts.odb
+top-balance: $(TOP_BUILD)/balanced.odb
 top-grt: $(TOP_BUILD)/grt.odb
+top-grt-repair: $(TOP_BUILD)/grt_repaired.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-final: $(TOP_BUILD)/final/irc_top.gds
 
@@ -81,15 +83,29 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)
 
+# clock gates balanced again on a first global route
+$(TOP_BUILD)/balanced.inputs: $(TOP_BUILD)/cts.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/top_balance.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balanced.inputs
+	$(call top_openroad,balance)
+
 # global route and repair on its parasitics
-$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.odb FORCE
+$(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/balanced.odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/scan_hold.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
 
+# last repair round, routed incrementally
+$(TOP_BUILD)/grt_repaired.inputs: $(TOP_BUILD)/grt.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_grt_repair.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/grt_repaired.odb: $(TOP_BUILD)/grt_repaired.inputs
+	$(call top_openroad,grt_repair)
+
 # detailed route and fill
-$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt.odb FORCE
+$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route.tcl)
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs

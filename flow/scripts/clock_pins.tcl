@@ -91,7 +91,7 @@ proc mean_register_arrival {iterms} {
     return [expr {$sum / $count}]
 }
 
-proc delay_early_gates {block clock_port threshold stage_master stage_delay} {
+proc delay_early_gates {block clock_port threshold stage_master stage_delay {prefix gate_delay}} {
     sta::worst_slack_cmd max
     set root [[$block findBTerm $clock_port] getNet]
     set ungated {}
@@ -129,7 +129,7 @@ proc delay_early_gates {block clock_port threshold stage_master stage_delay} {
         $clock_pin disconnect
         lassign [$gate getLocation] x y
         for {set stage 0} {$stage < $stages} {incr stage} {
-            set name "gate_delay_${delayed}_$stage"
+            set name "${prefix}_${delayed}_$stage"
             set buffer [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block "${name}_net"]
             $net setSigType CLOCK

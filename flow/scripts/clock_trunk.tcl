@@ -105,7 +105,7 @@ proc delay_clock_pin {block clock_pin master stages prefix} {
 # pin more than the threshold ahead of the latest one gets a chain of strong
 # buffers, so that all tiles' registers see the clock together. A weak
 # delay cell there, legalized away from the pin, gave a 300 ps slew.
-proc delay_early_macros {block master_name pin_name threshold stage_master stage_delay} {
+proc delay_early_macros {block master_name pin_name threshold stage_master stage_delay {prefix macro_delay}} {
     sta::worst_slack_cmd max
     set pins {}
     set latest ""
@@ -131,7 +131,7 @@ proc delay_early_macros {block master_name pin_name threshold stage_master stage
             continue
         }
         set stages [expr {max(1, int(round($early / $stage_delay)))}]
-        delay_clock_pin $block [$inst findITerm $pin_name] $master $stages "macro_delay_$delayed"
+        delay_clock_pin $block [$inst findITerm $pin_name] $master $stages "${prefix}_$delayed"
         puts [format "%s/%s: %.1f ps ahead of the latest, %d delay stages" [$inst getName] $pin_name $early $stages]
         incr delayed
     }

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] scan_hold.tcl]
 define_corners ss ff
 read_corner_libraries ss SS
 read_corner_libraries ff FF
-read_db $build_dir/cts.odb
+read_db $build_dir/balanced.odb
 set ::clock_tree_built 1
 read_sdc_checked constraints/irc_top.sdc
 set_propagated_clock [all_clocks]
@@ -42,13 +42,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# port budgets from the registers' mean arrival on the route's parasitics
+# Read on the estimated wires, they left the RE port registers 26 ps short
+# of hold at the route (run top_grt_05).
+read_sdc_checked constraints/irc_top.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # repair on global-route parasitics
-# Neither way of following the repairs incrementally served the top: delay
-# cells made by odb before -start_incremental crashed the router in the
-# legalization after it (signal 11 in addDirtyNet), and setup repair inside
-# the incremental mode stopped on GRT-0229 (an edge usage of 65535). The
-# repairs run on the first route's parasitics, and the whole top is routed
-# again after them.
+# The scan links' delay cells are made by odb, and with them the router's
+# incremental mode crashed in the legalization that followed (signal 11 in
+# addDirtyNet, run top_route_01). This round runs on the first route's
+# parasitics and the whole top is routed again after it; the last round,
+# in a stage of its own, is routed incrementally.
 repair_design
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $fast_vt_cells]
