@@ -490,20 +490,29 @@ top_grt_04).
 
 The tree is balanced on estimated wires, on which the top's clock nets are
 counted as M6. Global routing puts some of them, one of the trunk's nets
-among them, on M4 and M5, and the
-delay chains' short nets gain via delay, so that at the first global route
-of runs top_grt_05 and top_grt_06 (one route) the registers of 62 of the 143
-gates arrived 22 to 144 ps after the ungated ones, and the port budgets'
-reference register, chosen when the SDC was read on the estimated wires, no
-longer lay at the mean. Keeping the clock nets on M6 and M7 made setup
-41 ps worse at the first global route and left hold unchanged (run
-top_grt_05). Moving the late gates up and reading the SDC again on the
-route's parasitics, then routing again, took hold at global route from
--118.4 to -106.3 ps, but the repairs that followed in the same session
-stopped on the parasitics estimator's state (EST-0104, run top_grt_06).
-Done in a session of its own that writes a database, with routing and
-repair in the next, the repair started and the route read hold -91.7 ps;
-the flow does not do it yet. The skew across the hierarchy is measured on
+among them, on M4 and M5, and the delay chains' short nets gain via delay,
+so that at the first global route of run top_grt_05 the registers of 62 of
+the 143 gates arrived 22 to 144 ps after the ungated ones. Keeping the
+clock nets on M6 and M7 made setup 41 ps worse at that route and left hold
+unchanged (run top_grt_05). The flow therefore balances the top's tree a
+second time in a stage of its own: it routes the top globally, moves the
+late gates up, removes the buffers that they leave without a load, delays
+early gates and tile clock pins against the same thresholds, and writes a
+database. Done in the session that repairs, these odb edits left the
+parasitics estimator in a state in which ``repair_design`` stops (EST-0104,
+run top_grt_06). In run top_grt_07, whose tree was built against the routed
+tile's views, the first global route read hold -56.4 ps before the stage
+and -51.1 ps after it, against -118.4 ps in run top_grt_05.
+
+A full global route moves the clock's branches with the signal nets around
+them, and with them timing: repaired to -3.7 ps and then to -14.6 ps, the
+top read -40.5 ps and -52.4 ps after the next full route (run top_grt_07).
+The global-route stage therefore repairs once on its first route and routes
+again in full, since the scan links' delay cells are made by odb and the
+router's incremental mode cannot follow them. A last stage repairs setup
+and hold once more inside the incremental mode, with every new cell made
+by the resizer, so that only the touched nets are routed again and the
+clock keeps its routes. The skew across the hierarchy is measured on
 the flat design by the project's own script.
 
 At the top's first global route the gated branches were the widest source

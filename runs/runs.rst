@@ -281,9 +281,36 @@ with propagated clocks after it.
      - none
      - not run
      - 62 gates moved up, 60 buffers removed
+   * - top_grt_07, three full routes
+     - irc_top
+     - global route (routed tile's views; second repair round and third full route), then the incremental round
+     - -52.4 at the third route; -21.3 after the incremental round
+     - -35.9 (incremental round)
+     - -20.7 at the third route; +5.0 after the incremental round
+     - none
+     - not run
+     - 70,016 cells; 217 SLVT cells (0.31%)
+   * - top_grt_07, ungated leaves balanced
+     - irc_top
+     - trial of the balance stage, stopped after its database was routed again
+     - -79.8 (route after the stage)
+     - not read
+     - -52.3
+     - none
+     - not run
+     - 4 leaves moved up, 21 delayed; not in the flow
+   * - top_grt_07
+     - irc_top
+     - global route and incremental repair round (routed tile's views)
+     - -14.7 (-67.1 at the first route)
+     - -17.3
+     - +3.6 (-51.1 at the first route)
+     - none
+     - not run
+     - 69,137 cells; 132 clock gates; 215 SLVT cells (0.31%)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
 route 3", "Top global route 4 (trial of the clock-tree fixes)", "Tile routing 4",
 "Tile sign-off 3", "Top global route 5", "Top global route 6 (trial of clock
-balancing on the route's parasitics)".
+balancing on the route's parasitics)", "Top global route 7".

@@ -22,11 +22,12 @@ hold by 157.5 ps (run top_route_01), streamed to GDS with the tile's merged
 in, and given its hand-off views; its first full `signoff` run (run
 top_signoff_01) reported every check but drc, which never ended: the build
 machine was replaced while it ran, and every database of those runs was
-lost. The tile was then built again from an empty folder, and the top,
-with a new clock-tree stage and setup repair that may use SLVT cells, was
-taken to global route against the views of the tile's clock-tree stage
-(runs top_grt_05 and top_grt_06); it has not been routed again. What
-follows says which figures come from which run.
+lost. The tile was then built again from an empty folder. The top, with
+its clock tree balanced a second time on a global route and a last repair
+round routed incrementally, reaches global route against the routed tile's
+views at setup -14.7 ps and hold +3.6 ps (run top_grt_07); that database
+has not been routed in detail. What follows says which figures come from
+which run.
 
 ## Targets and results
 
@@ -38,23 +39,23 @@ layouts. The routed top's come from runs top_route_01 and
 top_signoff_01, on the flow of commits `c2b2cae` and `6ea314a`, with the
 tile of run tile_route_03, and their own checks read both final databases
 of that time; run top_signoff_01 gives no verdict and wrote no record. The
-top's figures at its clock tree and global route come from run top_grt_05,
-on the flow of commit `8d52ec0`. The RTL is
+top's figures at global route come from run top_grt_07, on the flow of
+commit `d8f67f6`. The RTL is
 that of commit `bff9964` and the bench that of commit `a19d3a7`; the run
 records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | run tile_signoff_03 |
-| compute clock at SS, top | 1.0 GHz | routed: WNS -103.3 ps, 494 of 25,314 endpoints (sign-off, tile by its views); -107.1 ps flat; -87.8 ps at global route; with the current flow, not routed: the clock-tree stage ended at -22.6 ps and the global-route stage at -54.6 ps (-60.6 ps before repair) | runs top_signoff_01, top_route_01, top_grt_05; `make signoff-own-flat` |
-| hold at FF | no violation | tile +2.8 ps routed (sign-off); top routed -127.8 ps at FF and -172.1 ps at SS (sign-off), -128.9 ps flat at FF in both modes; with the current flow, not routed: the clock-tree stage ended at +8.9 ps and the global-route stage at -120.7 ps | runs tile_signoff_03, top_signoff_01, top_grt_05; `make signoff-own-flat` |
+| compute clock at SS, top | 1.0 GHz | routed: WNS -103.3 ps, 494 of 25,314 endpoints (sign-off, tile by its views); -107.1 ps flat; -87.8 ps at global route; with the current flow, not routed: -14.7 ps at global route (TNS -17.3 ps, two clock-gate enables), -67.1 ps before repair | runs top_signoff_01, top_route_01, top_grt_07; `make signoff-own-flat` |
+| hold at FF | no violation | tile +2.8 ps routed (sign-off); top routed -127.8 ps at FF and -172.1 ps at SS (sign-off), -128.9 ps flat at FF in both modes; with the current flow, not routed: +3.6 ps at global route, -51.1 ps before repair | runs tile_signoff_03, top_signoff_01, top_grt_07; `make signoff-own-flat` |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
 | compute-clock skew across the hierarchy | 100 ps | 337.8 ps on the flat routed design (453.4 ps between launch and capture pairs); the tile's clocks check passes (run tile_signoff_03) | `make signoff-own-skew` on the final databases of runs tile_route_03 and top_route_01; run tile_signoff_03 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | 0% at both levels routed; the top's setup repair now swaps to SLVT: 159 of 72,933 cells (0.22%) at global route | `make signoff-own-layout` on the final databases of runs tile_route_03 and top_route_01; run top_grt_05 |
+| SLVT share | at most 25% of cells | 0% at both levels routed; the top's setup repair now swaps to SLVT: 215 of 69,137 cells (0.31%) at global route | `make signoff-own-layout` on the final databases of runs tile_route_03 and top_route_01; run top_grt_07 |
 | placed cells | about 402,000 | 893,911: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.774 um, 4.000; tile utilization 61.3% | same |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | run tile_signoff_03 |
@@ -104,25 +105,25 @@ Open:
   157.5 ps (hold), to reach this first full run; its detailed route took
   4 h 59 min on 10 threads and ended with no violations (run
   top_route_01).
-- Top clock tree and timing at global route. The flat skew of the routed
-  top was 337.8 ps against 100 ps. The clock-tree stage now sizes the gates
-  to ICGx4, clones gates whose registers spread over 60 um, gives far tile
-  clock pins repeaters, moves late gates up the tree and delays early ones
-  (runs top_grt_02 to top_grt_04), and setup repair may swap to SLVT. Its
-  stage ended at setup -22.6 ps on one endpoint and hold +8.9 ps, but at
-  global route the tree's delay chains and leaf nets came out slower than
-  on its estimated wires (the registers of 62 gates 22 to 144 ps late at
-  the first route of runs top_grt_05 and top_grt_06), and the stage ended
-  at setup -54.6 ps and hold -120.7 ps (run top_grt_05). Moving
-  the late gates up and reading the SDC again on the route's parasitics
-  took hold at a second global route from -118.4 to -106.3 ps, but the
-  repairs after it stopped on EST-0104 (run top_grt_06). In sessions of
-  their own, one moving the gates and writing a database and the next
-  routing it, repair_design ran and the route read hold -91.7 ps; the flow
-  does not do it yet. The
-  views of the routed tile, not those of its clock-tree stage, are still to
-  be used, and the LLR valid register's clock pin hangs on a long wire
-  (80 ps late at the tree's estimate, where port skew allows 50 ps).
+- Top timing at global route. The flat skew of the routed top was
+  337.8 ps against 100 ps. The clock-tree stage sizes the gates to ICGx4,
+  clones gates whose registers spread over 60 um, gives far tile clock
+  pins repeaters, moves late gates up the tree and delays early ones (runs
+  top_grt_02 to top_grt_04). Since the tree's branches come out slower on
+  routed wires than on the estimated ones that it is balanced on, a stage
+  of its own balances the gates and tile clock pins again on a first
+  global route; since each full global route moved setup by about 37 ps
+  against the repaired figure, the last repair round is routed
+  incrementally, so that the clock keeps its routes (run top_grt_07). Built
+  so against the routed tile's views, the top reads setup -14.7 ps (TNS
+  -17.3 ps, two clock-gate enables fed from `llr_tready`) and hold +3.6 ps
+  at global route, with 215 SLVT cells (0.31%). That database has not been
+  routed in detail. Open causes: the gate that `llr_tready` enables is
+  clocked 60 to 135 ps ahead of its registers; the RE input buffers are
+  legalized into the channels beside the north tiles, away from their
+  pins; and `u_merge/llr_tvalid` hangs with eight other registers on a
+  long-wire buffer in its leaf net, 58 ps after the LLR port registers'
+  median on the tree's estimate, where port skew allows 50 ps.
 - Size. The tile has about 68,500 placed cells against the planned 24,000 and the routed
   spine about 84,000 with its scan-link and hold cells, against 18,000, so
   the block holds about 894,000 cells against the planned 402,000
