@@ -308,6 +308,15 @@ with propagated clocks after it.
      - none
      - not run
      - 69,137 cells; 132 clock gates; 215 SLVT cells (0.31%)
+   * - top_grt_07, RE port buffers under their pins
+     - irc_top
+     - trial of the place stage, stopped after the clock-tree stage
+     - -222.3 (clock tree; -7.8 before hold repair)
+     - -438.0
+     - +9.9
+     - not run
+     - not run
+     - 6,993 hold buffers in the tree stage; not in the flow
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global

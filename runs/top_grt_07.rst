@@ -142,6 +142,24 @@ long wire to the moved buffer. At the route after the whole balance the
 trial read setup -79.8 ps and hold -52.3 ps with 29 groups off, against
 -67.1 ps and -51.1 ps without it. It is not in the flow.
 
+Trial: RE port buffers under their pins
+---------------------------------------
+
+Of the 531 RE input buffers, 516 lay outside the spine after placement and
+440 more than 10 um from their pin in x. A trial of the place stage moved
+each RE input's buffer to the spine's north edge under its pin (and made
+``re_tready``'s driver strong there), as the stage already does for the LLR
+outputs: all 531 then lay in the spine under their pins, and the worst RE
+input path read +31.8 ps at placement (ideal clocks), against +81.8 ps
+before. In its clock-tree stage, setup repair reached -7.8 ps, but the
+port registers now lay beside their buffers, so that the RE paths missed
+hold at FF, and hold repair inserted 6,993 buffers, some of them on the
+wire over the tile (``re_tdata[128]`` went through seven hold buffers, one
+driving 29.1 fF at a 230 ps slew). The stage ended at setup -222.3 ps
+(``u_ingress/back_data[128]``, -226.5 ps) and the trial was stopped. It is
+not in the flow; the RE ports need their hold delay placed in the spine
+with the buffer.
+
 Not run
 -------
 

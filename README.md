@@ -123,7 +123,11 @@ Open:
   legalized into the channels beside the north tiles, away from their
   pins; and `u_merge/llr_tvalid` hangs with eight other registers on a
   long-wire buffer in its leaf net, 58 ps after the LLR port registers'
-  median on the tree's estimate, where port skew allows 50 ps.
+  median on the tree's estimate, where port skew allows 50 ps. Two trials
+  of run top_grt_07 are not in the flow: balancing the ungated registers'
+  leaves as well made the late ones later, and moving the RE input buffers
+  under their pins left the port paths short of hold, whose repair then
+  broke setup (-222.3 ps at the clock tree).
 - Size. The tile has about 68,500 placed cells against the planned 24,000 and the routed
   spine about 84,000 with its scan-link and hold cells, against 18,000, so
   the block holds about 894,000 cells against the planned 402,000
