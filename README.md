@@ -104,7 +104,10 @@ Open:
   top was routed from a global route that missed by 87.8 ps (setup) and
   157.5 ps (hold), to reach this first full run; its detailed route took
   4 h 59 min on 10 threads and ended with no violations (run
-  top_route_01).
+  top_route_01). The global route of run top_grt_05 was routed in detail
+  too (run top_route_02); three router violations were left after 5 h
+  30 min when this README was written, and its final stage and sign-off
+  run had not started.
 - Top timing at global route. The flat skew of the routed top was
   337.8 ps against 100 ps. The clock-tree stage sizes the gates to ICGx4,
   clones gates whose registers spread over 60 um, gives far tile clock
