@@ -515,22 +515,35 @@ by the resizer, so that only the touched nets are routed again and the
 clock keeps its routes. The skew across the hierarchy is measured on
 the flat design by the project's own script.
 
-After detailed routing a repair stage runs on the routed database
-(``flow/scripts/top_eco.tcl``). It extracts the wires' parasitics and
-reads the SDC again on them, since the port budgets follow the registers'
-mean arrival. The resizer leaves clock gates as they are, so a gate that
-misses its gating check takes its LVT twin, whose enable setup is shorter
-at SS (ICGx4, 50.8 ps against 72.2 ps at 40 ps of enable and 20 ps of
-clock slew). Setup is then repaired by Vt swaps alone, which keep every
-cell's footprint and pins, so that no wire changes. Inside the global
-router's incremental mode each swap took the wires of the cell's nets
-away, and outside it the resizer's first swap crashed in the router's
-callback, so the swaps are found in one session and applied to the routed
-database by odb in a second one, which fails if a net loses its wires. A repair that also
-buffered and moved cells, with the touched nets routed again, made the
-router route the whole top a second time over its old wires, and it
-crashed (run top_route_03), so slew and hold are not repaired after
-routing. The final stage reads the stage's database.
+After detailed routing a repair stage works on the routed database's
+extracted wires (``flow/scripts/top_repair.tcl``). It moves each scan
+chain's successor of a synchronizer's first stage behind that
+synchronizer's second stage, so that the first stage feeds nothing else,
+and moves a register of the LLR stream that is clocked more than 30 ps
+from the stream's mean onto the ungated clock net within 40 um whose
+registers are clocked nearest that mean. It then repairs slew and
+capacitance, and hold at FF in both modes with a margin of 5 ps, since
+hold read 41 ps worse on the extracted wires than on the global route's
+(run top_route_03). Cells that it leaves as they were are locked while
+the new ones are legalized, the touched nets lose their wires and are
+routed again globally, and every other net loses its global route's
+guides. The router routes every net that has guides, so with the guides
+of the first global route kept it routed the whole top a second time
+over the old wires (4,086,651 violations, then a crash, run
+top_route_03); without them it routes the touched nets alone and keeps
+every other wire.
+
+A second stage (``flow/scripts/top_eco.tcl``) then reads the repaired
+database's parasitics and repairs setup. The resizer leaves clock gates as
+they are, so a gate that misses its gating check takes its LVT twin, whose
+enable setup is shorter at SS (ICGx4, 50.8 ps against 72.2 ps at 40 ps of
+enable and 20 ps of clock slew). Setup is then repaired by Vt swaps alone,
+which keep every cell's footprint and pins, so that no wire changes.
+Inside the global router's incremental mode each swap took the wires of
+the cell's nets away, and outside it the resizer's first swap crashed in
+the router's callback, so the swaps are found in one session and applied
+to the database by odb in a second one, which fails if a net loses its
+wires. The final stage reads that stage's database.
 
 At the top's first global route the gated branches were the widest source
 of skew: the RTL's ICGx1 drove its gated tree's root at a 284 ps slew, and

@@ -26,7 +26,7 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-eco top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-repair top-eco top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -36,6 +36,7 @@ top-balance: $(TOP_BUILD)/balanced.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-grt-repair: $(TOP_BUILD)/grt_repaired.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-repair: $(TOP_BUILD)/repaired.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/irc_top.gds
 
@@ -112,8 +113,17 @@ $(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 	$(call top_openroad,route)
 
-# repair on the routed database's parasitics
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/routed.odb FORCE
+# scan order, slew and hold repaired on the extracted wires, the touched
+# nets routed again
+$(TOP_BUILD)/repaired.inputs: $(TOP_BUILD)/routed.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_repair.tcl flow/scripts/flow_checks.tcl flow/scripts/top_repair.tcl flow/scripts/top_repair_route.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
+	$(call top_openroad,repair)
+	$(call top_openroad,repair_route)
+
+# setup repair by Vt swaps on the repaired database's parasitics
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/repaired.odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs

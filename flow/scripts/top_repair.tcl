@@ -1,0 +1,303 @@
+source [file join [file dirname [info script]] top_setup.tcl]
+source [file join [file dirname [info script]] .. top settings_cts.tcl]
+source [file join [file dirname [info script]] .. top settings_route.tcl]
+source [file join [file dirname [info script]] .. top settings_repair.tcl]
+source [file join [file dirname [info script]] flow_checks.tcl]
+
+define_corners ss ff
+read_corner_libraries ss SS
+read_corner_libraries ff FF
+read_db $build_dir/routed.odb
+set block [ord::get_db_block]
+set_thread_count $route_threads
+
+# parasitics of the routed wires, one set for both corners
+read_parasitics_setup
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $build_dir/reports/repair_routed.spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+set ::clock_tree_built 1
+read_sdc_checked constraints/irc_top.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/reports/repair_electrical_before.txt
+
+# pins, masters and places of every net's cells, to find the nets that the
+# repair touches
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+global_route -start_incremental
+
+# scan order at synchronizers
+# A chain that leaves a synchronizer's first stage for anything but its
+# second stage fails the crossing check (run top_signoff_02). The first
+# stage's chain successor moves behind the second stage, which takes the
+# first stage's output as its scan input, and the second stage's old
+# successor takes the second stage's old scan input.
+proc scan_successors {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set name [[$iterm getInst] getName]
+        if {$pin eq "SI" || [string match scan_in* $pin]
+            || [string match scan_hold_* $name] || [string match scan_output_buffer_* $name]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+set relinked 0
+foreach first [$block getInsts] {
+    set name [$first getName]
+    if {![string match *_sync/stage1\$* $name] || [$first findITerm SI] eq "NULL"} {
+        continue
+    }
+    set second [$block findInst [string map {/stage1$ /q$} $name]]
+    if {$second eq "NULL" || [$second findITerm SI] eq "NULL"} {
+        error "$name has no scan second stage"
+    }
+    set first_out [[$first findITerm QN] getNet]
+    set second_out [[$second findITerm QN] getNet]
+    set second_in [[$second findITerm SI] getNet]
+    if {$second_in eq $first_out} {
+        continue
+    }
+    set first_next [scan_successors $first_out]
+    set second_next [scan_successors $second_out]
+    foreach iterm $first_next {
+        $iterm disconnect
+        $iterm connect $second_out
+    }
+    [$second findITerm SI] disconnect
+    [$second findITerm SI] connect $first_out
+    foreach iterm $second_next {
+        $iterm disconnect
+        $iterm connect $second_in
+    }
+    puts "scan chain now runs [$first getName] -> [$second getName]"
+    incr relinked
+}
+puts "synchronizers relinked in the scan chains: $relinked"
+
+# port registers clocked off their stream's mean
+# u_merge/llr_tvalid hung with eight other registers on a long-wire buffer
+# at the far end of its clock leaf and was clocked 78 ps after the mean of
+# the port registers, against a limit of 50 ps (run top_signoff_02). A
+# stream register that far from its stream's mean moves to the ungated
+# clock net nearby whose registers are clocked nearest that mean.
+# the clock port behind a clock net through buffers alone, or nothing
+# when a gate or any other cell lies between
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# the register behind a net, through buffers
+proc driving_register {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || ![string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Database names keep the netlist's escaped brackets, which the timer's
+# patterns take as they are.
+proc clock_arrival {pin} {
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] != 1} {
+        error "clock pin $pin not found"
+    }
+    return [get_property $pins arrival_max_rise]
+}
+
+report_worst_slack -max -digits 1
+foreach pattern $port_skew_streams {
+    set arrivals [dict create]
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || ![string match $pattern [$port getName]]} {
+            continue
+        }
+        set driver [driving_register [$port getNet]]
+        if {$driver ne ""} {
+            dict set arrivals $driver [clock_arrival $driver/CLK]
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        error "no registers drive the ports $pattern"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+        if {abs($arrival - $mean) <= $port_skew_target} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "port register $name is not in the database"
+        }
+        lassign [$inst getLocation] x y
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        set reach [expr {int($port_skew_reach * 1000)}]
+        set candidates [dict create]
+        foreach other [$block getInsts] {
+            set clock [$other findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || $other eq $inst} {
+                continue
+            }
+            lassign [$other getLocation] ox oy
+            if {abs($ox - $x) + abs($oy - $y) > $reach} {
+                continue
+            }
+            dict lappend candidates [[$clock getNet] getName] [clock_arrival [$other getName]/CLK]
+        }
+        set best ""
+        set best_error [expr {abs($arrival - $mean)}]
+        dict for {net_name values} $candidates {
+            set net [$block findNet $net_name]
+            if {$root eq "" || [clock_root $net] ne $root} {
+                continue
+            }
+            set candidate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            if {abs($candidate - $mean) < $best_error} {
+                set best $net
+                set best_error [expr {abs($candidate - $mean)}]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "port register %s: clock at %.1f ps, mean %.1f ps, no better net in reach" $name $arrival $mean]
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $best
+        puts [format "port register %s: clock at %.1f ps, mean %.1f ps, moved to %s (%.1f ps off)" \
+            $name $arrival $mean [$best getName] $best_error]
+    }
+}
+
+# slew and capacitance on the extracted wires
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
+
+# hold at FF in both modes
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $repair_hold_margin -verbose
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $repair_hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_dont_use $dont_use
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $build_dir/reports/repair_electrical_repaired.txt
+
+# Cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that their neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+}
+puts "nets touched by the repair: [llength $touched]"
+global_route -end_incremental -verbose
+
+# The router routes every net that has guides, and the database keeps the
+# first global route's guides on all of them: read so, it routed the whole
+# top again over its old wires (run top_route_03). Only the touched nets
+# keep their guides, and every other net keeps its wires.
+set touched_set [dict create]
+foreach name $touched {
+    dict set touched_set $name 1
+}
+foreach net [$block getNets] {
+    if {[dict exists $touched_set [$net getName]]} {
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "touched net [$net getName] has no global route"
+        }
+    } else {
+        $net clearGuides
+    }
+}
+
+check_placement -verbose
+write_db $build_dir/repair_placed.odb
+file delete $spef

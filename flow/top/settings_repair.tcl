@@ -1,0 +1,14 @@
+# electrical and hold repair on the routed database, margins in ps
+# Hold at FF read 41 ps worse on the extracted wires than on the global
+# route's (run top_route_03), so this repair works on extracted wires with
+# a margin of its own.
+set repair_hold_margin 5
+set repair_slew_margin 10
+set repair_cap_margin 10
+# the router's passes on the touched nets, at most
+set repair_route_iterations 20
+# output streams whose registers are held near their mean clock arrival:
+# at most this far from it, ps, and moved only to clock nets this close, um
+set port_skew_streams {llr_*}
+set port_skew_target 30
+set port_skew_reach 40
