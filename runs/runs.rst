@@ -353,6 +353,15 @@ with propagated clocks after it.
      - none
      - drc still running when recorded; routing and LVS pass
      - 486 slew pins at SS; port skew one register; clock slew 208 pins; crossings one scan link
+   * - top_signoff_03
+     - irc_top
+     - full sign-off run, drc included, on the same database as top_signoff_02: SIGNOFF FAIL
+     - setup met (sign-off)
+     - 0
+     - -37.6 (FF)
+     - none
+     - drc passes (490 of 2,450 windows, nothing beyond a stock block's rule classes); routing and LVS pass
+     - as top_signoff_02; record missing (run without --record)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -360,4 +369,5 @@ route 3", "Top global route 4 (trial of the clock-tree fixes)", "Tile routing 4"
 "Tile sign-off 3", "Top global route 5", "Top global route 6 (trial of clock
 balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 (global route of run top_grt_05, unfinished)", "Top clock tree 2: output
-registers enabled by llr_tready", "Top routing 3", "Top sign-off 2".
+registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
+sign-off 3".
