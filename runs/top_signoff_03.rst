@@ -77,6 +77,7 @@ Own checks on the same databases
     FAIL flat_hold_ff_func   -45.2ps  (TNS -3,230.8 ps; u_tile[10]/u_queue/tok_llr[20]
                                        into u_merge/g_column[5].llr_q[20])
     PASS flat_setup_ss_shift 630.0ps
+    FAIL flat_hold_ff_shift  -45.2ps  (the same path)
 
 Flat hold is 7.6 ps worse than the top's sign-off reads through the
 tile's views, on the same path.

@@ -280,22 +280,28 @@ foreach net [$block getNets] {
 puts "nets touched by the repair: [llength $touched]"
 global_route -end_incremental -verbose
 
-# The router routes every net that has guides, and the database keeps the
-# first global route's guides on all of them: read so, it routed the whole
-# top again over its old wires (run top_route_03). Only the touched nets
-# keep their guides, and every other net keeps its wires.
-set touched_set [dict create]
-foreach name $touched {
-    dict set touched_set $name 1
-}
+# Every signal net is routed again in detail on its guides: the first
+# global route's for the nets that the repair left alone, new ones for the
+# touched nets. With the guides kept and the old wires in place the router
+# routed every net a second time over its wires (4,086,651 violations and
+# a crash, run top_route_03); with only the touched nets guided and every
+# other wire kept it counted 1,230,660 violations a fifth of the way
+# through its first pass and was stopped (run top_repair_01).
+set unguided 0
 foreach net [$block getNets] {
-    if {[dict exists $touched_set [$net getName]]} {
-        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            error "touched net [$net getName] has no global route"
-        }
-    } else {
-        $net clearGuides
+    if {[$net isSpecial]} {
+        continue
     }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "net [$net getName] has no global route"
+        incr unguided
+    }
+}
+if {$unguided > 0} {
+    error "$unguided nets have no global route"
 }
 
 check_placement -verbose

@@ -9,10 +9,8 @@ read_corner_libraries ss SS
 read_corner_libraries ff FF
 read_db $build_dir/repair_placed.odb
 set block [ord::get_db_block]
-set_thread_count $route_threads
+set_thread_count $repair_route_threads
 
-# Only the nets that the repair touched carry guides, so the router routes
-# them alone and keeps every other net's wires.
 set guided 0
 foreach net [$block getNets] {
     if {[llength [$net getGuides]] > 0} {

@@ -12,3 +12,6 @@ set repair_route_iterations 20
 set port_skew_streams {llr_*}
 set port_skew_target 30
 set port_skew_reach 40
+# the second detailed route runs on fourteen cores, with nothing beside it,
+# at a fixed count so that its result repeats
+set repair_route_threads 14
