@@ -362,6 +362,15 @@ with propagated clocks after it.
      - none
      - drc passes (490 of 2,450 windows, nothing beyond a stock block's rule classes); routing and LVS pass
      - as top_signoff_02; record missing (run without --record)
+   * - top_repair_01
+     - irc_top
+     - repair on run top_route_03's extracted wires, touched nets routed alone; stopped in the router's first pass
+     - -56.5 (estimated, after the repair)
+     - not read
+     - +5.0 (estimated)
+     - none (2,105 nets rerouted globally)
+     - 1,230,660 router violations at 20% of the first pass
+     - 376 slew buffers, 724 hold buffers, 5 scan links, 1 clock pin
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -370,4 +379,4 @@ route 3", "Top global route 4 (trial of the clock-tree fixes)", "Tile routing 4"
 balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 (global route of run top_grt_05, unfinished)", "Top clock tree 2: output
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
-sign-off 3".
+sign-off 3", "Top repair 1: touched nets routed alone (stopped)".

@@ -16,17 +16,17 @@ run (run tile_signoff_03, SIGNOFF PASS). The RTL, the reference model, the
 testbench and the flow through clock trees, routing, GDS and views exist
 for both levels, and the RTL is frozen at commit `bff9964`, with one change
 since, which arms a tile assertion later for the top's gate-level
-simulation (the specification, section RTL freeze). The top of the current
-flow was routed in detail without router violations (run top_route_03):
-on the extracted wires it read setup -76.1 ps and hold -37.6 ps, and a
-repair stage on the routed database, which swaps cells to a faster Vt
-without touching a wire, brought setup to 0.0 ps by its own timing. That
-database was streamed to GDS with the tile's merged in. Its full
-`signoff` run (run top_signoff_02) had reported every check but drc when
-this README was written: setup, routing, LVS, IR drop and the logic checks
-pass; hold, slew, the port skew of one register, clock slew behind one
-gate and one scan link fail, each a row in `signoff/pending`. What
-follows says which figures come from which run.
+simulation (the specification, section RTL freeze). The top of run
+top_route_03, routed without router violations and repaired by Vt swaps
+alone, went through a full `signoff` run with drc (run top_signoff_03):
+SIGNOFF FAIL. Setup, drc, LVS, routing, IR drop and the logic checks pass;
+hold, slew, capacitance, the port skew of one register, clock slew on long
+clock leaves and one scan link fail, and the run lacks its record row.
+Each miss is a row in `signoff/pending`. A repair stage after detailed
+routing now relinks the scan chains at the synchronizers, moves the port
+register's clock, repairs slew, capacitance and hold on the extracted
+wires and routes the top again in full; its first full run (run
+top_route_04) had not finished when this README was written. What follows says which figures come from which run.
 
 ## Targets and results
 
@@ -34,10 +34,11 @@ Figures come from the runs named. The tile's come from run
 tile_signoff_03 (`signoff run signoff/irc_tile.toml --record`) on the tile
 of run tile_route_04, built on the flow of commit `0c33115` and streamed to
 GDS with the writer of commit `8d52ec0`, which also reads the SLVT
-layouts. The routed top's come from runs top_route_03 and top_signoff_02
-(partial: the run was still going when this was written) on the flow of
-commit `84f7580`, with the tile of run tile_route_04 by its routed views,
-and the own checks named read both final databases of that time. Figures
+layouts. The routed top's come from runs top_route_03 and top_signoff_03
+(the full sign-off run; run top_signoff_02 on the same database lacked
+drc) on the flow of commit `84f7580`, with the tile of run tile_route_04
+by its routed views, and the own checks named read both final databases
+of that time. Figures
 marked run top_signoff_01 or top_route_01 come from the first routed top,
 on the flow of commits `c2b2cae` and `6ea314a`, whose databases are lost.
 The RTL is that of commit `bff9964` and the bench that of commit
@@ -46,8 +47,8 @@ The RTL is that of commit `bff9964` and the bench that of commit
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | run tile_signoff_03 |
-| compute clock at SS, top | 1.0 GHz | met: setup passes in both modes at every corner (sign-off); -76.1 ps on the extracted wires before the repair stage's Vt swaps | runs top_signoff_02, top_route_03 |
-| hold at FF | no violation | tile +2.8 ps routed (sign-off); top -37.6 ps at FF, 157 endpoints, and -9.1 ps at SS (sign-off), tile token outputs into the merge's column registers | runs tile_signoff_03, top_signoff_02 |
+| compute clock at SS, top | 1.0 GHz | met: setup passes in both modes at every corner (sign-off); -76.1 ps on the extracted wires before the Vt swaps; -32.3 ps in flat timing on a factor-broadcast path into tile 6 | runs top_signoff_03, top_route_03 |
+| hold at FF | no violation | tile +2.8 ps routed (sign-off); top -37.6 ps at FF, 157 endpoints, and -9.1 ps at SS (sign-off), tile token outputs into the merge's column registers; -45.2 ps on the same path in flat timing | runs tile_signoff_03, top_signoff_03 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained and met at placement | run top_place_05 |
@@ -58,8 +59,8 @@ The RTL is that of commit `bff9964` and the bench that of commit
 | placed cells | about 402,000 | 890,849: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | run tile_signoff_03 |
-| top sign-off | SIGNOFF PASS | no verdict yet (drc still running at the time of writing): passed lock, size, design, placement, structure, grid, bench, equiv, rtl, coverage, mutants, macros, gatesim (20 of 20), parasitics, corners, power, ir, routing, lvs, sdc, constrained and exceptions; failed slack (hold), electrical (slew on 486 pins at SS, capacitance on one pin), clocks (port skew of one register, clock slew on 208 pins at TT) and crossings (one scan link from a synchronizer's first stage) | run top_signoff_02 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 271 mW (sign-off ir passes) | runs tile_signoff_03, top_signoff_02 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, LVS, routing, setup, IR drop, power, gatesim (20 of 20), rtl, equiv, coverage and mutants among 25 checks that pass; open slack (hold), electrical (slew on 486 pins at SS, capacitance on one pin), clocks (port skew of one register, clock slew on 208 pins at TT) and crossings (one scan link from a synchronizer's first stage); record failed (run made without `--record`) | run top_signoff_03 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 271 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_03, top_signoff_03; `make signoff-own-ir` |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
@@ -82,34 +83,34 @@ and summed IR drop (`make signoff-own`); and CI.
 
 Open:
 
-- Top sign-off (run top_signoff_02, on the routed top of run
-  top_route_03): the run was still going when this README was written, so
-  it has no verdict yet: every check but drc has reported. Setup passes
-  everywhere, and so do routing, LVS, IR drop, power, rtl and equiv. Hold misses by 37.6 ps at
-  FF on 157 endpoints, where the tiles' token outputs reach the merge's
-  column registers about 310 ps after the tile's clock; slew misses on 486
-  pins at SS (the dealer's stage-1 gate's scan enable at 650 ps, the RE
-  data registers up to 471 ps) and capacitance on one; and one scan link
-  leaves a synchronizer's first stage for tile 0's scan input, which the
-  crossings check rejects. Port skew misses on one register,
-  `u_merge/llr_tvalid` (77.9 ps against 50 ps at SS), which hangs on a
-  long-wire buffer in its clock leaf, and clock slew on 208 pins behind
-  the inverter's multiplier gate (260 ps at TT against 60 ps). Each is a
-  row in `signoff/pending`. The
-  detailed route itself ended with no violations in 2 h 58 min on 10
-  threads.
-- Repair after routing. The repair stage on the routed top swaps Vt only
-  (218 swaps, 14 of them clock gates to LVT), because a repair that added
-  buffers and rerouted the touched nets made the router route the whole
-  top again over the old wires and crash, and because the global router's
-  incremental mode took away the wires of every swapped cell's nets (run
-  top_route_03). Hold and slew therefore need repair before detailed
-  routing (`repair_design` on the global route's wires found 45 slew
-  violations where the extracted wires show 230 nets), or a second full
-  detailed route after a repair on the routed wires (about 3 h).
-- Scan stitching. The chains through the tiles take ungated spine flops
-  by position and can take a synchronizer's first stage; the stitching
-  must follow each first stage by its own second stage.
+- Top sign-off (run top_signoff_03, on the routed top of run
+  top_route_03, every check in one run): SIGNOFF FAIL. drc passes on the
+  490 sampled windows, with nothing beyond the rule classes that a stock
+  block breaks; setup, routing, LVS, IR drop, power, rtl and equiv pass.
+  Hold misses by 37.6 ps at FF on 157 endpoints, where the tiles' token
+  outputs reach the merge's column registers about 310 ps after the
+  tile's clock; slew misses on 486 pins at SS (the dealer's stage-1
+  gate's scan enable at 650 ps, the RE data registers up to 471 ps) and
+  capacitance on one; one scan link leaves a synchronizer's first stage
+  for tile 0's scan input, which the crossings check rejects; port skew
+  misses on `u_merge/llr_tvalid` (77.9 ps against 50 ps at SS); and clock
+  slew misses on 208 pins at TT (260 ps against 60 ps). The record check
+  fails because the run was made without `--record`. Each miss is a row
+  in `signoff/pending`.
+- Repair after routing. The repair stage (`flow/scripts/top_repair.tcl`,
+  before the Vt-swap stage) relinks the chains so that each
+  synchronizer's first stage feeds only its second, moves
+  `u_merge/llr_tvalid` to a clock net near the stream's mean, and repairs
+  slew, capacitance and hold on the extracted wires (on run top_route_03:
+  376 slew buffers, 724 hold buffers). Routing only the touched nets
+  again made the router count 1,230,660 violations in its first pass
+  (run top_repair_01), so the stage routes every signal net again; that
+  run (top_route_04) had not finished when this README was written, and
+  nothing of it is signed off.
+- Clock slew. The 208 slow clock pins sit on tree leaves of up to 24
+  registers that span up to 275 um along the spine, although the tree was
+  built with a 40 um cluster diameter (run top_signoff_03). The fix
+  belongs to the clock-tree stage and reruns everything after it.
 - Earlier top runs: the first routed top (runs top_route_01 and
   top_signoff_01) missed setup by 103.3 ps and hold by 172.1 ps and had
   static IR drop of 2.10% (VDD) and 9.80% (VSS) before the grid reached
@@ -140,14 +141,14 @@ Open:
   bench's weaknesses are listed in doc/verification.rst, as is a reset
   weakness of the AHB-Lite slave's data-phase register.
 - Own checks on the final databases of runs tile_route_04 and
-  top_route_03: SLVT share, channels, outline and tile utilization pass;
-  placed cells fail (890,849 against 402,000) and flat skew fails
-  (224.1 ps against 100 ps). Flat setup at SS reads -32.3 ps (TNS
-  -184.4 ps), on a factor-broadcast path into tile 6 that the top's
-  sign-off, reading the tile by its views, passes. The flat run's other
-  sessions (FF, shift mode) were running and the summed IR drop waited
-  for the sign-off run's report when this README was written; the last
-  flat hold figure (-128.9 ps) is that of the first routed top. The scan shift simulation passes on all 32 of
+  top_route_03: SLVT share, channels, outline, tile utilization and the
+  summed IR drop (1.494%) pass; placed cells fail (890,849 against
+  402,000) and flat skew fails (224.1 ps against 100 ps). Flat timing
+  reads setup -32.3 ps at SS (TNS -184.4 ps), on a factor-broadcast path
+  into tile 6 that the top's sign-off, reading the tile by its views,
+  passes, and hold -45.2 ps at FF in both modes on the merge's column
+  registers, 7.6 ps worse than the sign-off's view-based figure; shift
+  setup passes (+630.0 ps). The scan shift simulation passes on all 32 of
   the top's chains.
 - No locked limit was found to misstate the requirements.
 
