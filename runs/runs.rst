@@ -371,6 +371,15 @@ with propagated clocks after it.
      - none (2,105 nets rerouted globally)
      - 1,230,660 router violations at 20% of the first pass
      - 376 slew buffers, 724 hold buffers, 5 scan links, 1 clock pin
+   * - top_cts_03
+     - irc_top
+     - clock tree with sink clusters of 12 and 30 um (trial, not in the flow)
+     - -0.2 (estimated)
+     - -0.2
+     - +8.4 (estimated)
+     - not run
+     - not run
+     - 362 leaf nets, widest 297.1 um
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -379,4 +388,5 @@ route 3", "Top global route 4 (trial of the clock-tree fixes)", "Tile routing 4"
 balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 (global route of run top_grt_05, unfinished)", "Top clock tree 2: output
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
-sign-off 3", "Top repair 1: touched nets routed alone (stopped)".
+sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
+smaller sink clusters (trial)".
