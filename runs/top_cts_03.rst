@@ -31,20 +31,23 @@ The diameter is not held for these leaves, so the fix is a step of the
 stage's own after the tree. A second trial tried one on the stage's
 database of the flow (24 sinks, 40 um), with the wires estimated from
 placement at SS: on every clock net driven by a buffer, the registers'
-and gates' clock pins were cut into groups no wider than 40 um along x,
-and every group but the one nearest the driver got a BUFx12f at its
-centre (109 buffers):
+and gates' clock pins were cut into groups no wider than 40 um along x.
+In a first form every group but the one nearest the driver got a BUFx12f
+at its centre; in a second every group of a cut net did:
 
-===============================  ==========  ==========
-clock pins at SS, estimated      before      after
-===============================  ==========  ==========
-worst slew                       233.7 ps    102.7 ps
-pins over 60 ps                  183         42
-setup skew, core_clk             524.1 ps    556.3 ps
-===============================  ==========  ==========
+===============================  ==========  ==========  ==========
+clock pins at SS, estimated      before      first form  second form
+===============================  ==========  ==========  ==========
+buffers added                    none        109         199
+worst slew                       233.7 ps    102.7 ps    102.7 ps
+pins over 60 ps                  183         42          7
+setup skew, core_clk             524.1 ps    556.3 ps    519.6 ps
+===============================  ==========  ==========  ==========
 
-The pins left over 60 ps are the nearest groups, which stay on the long
-net that now feeds the far groups' buffers, so every group needs a
-buffer of its own. The step goes into the clock-tree stage ahead of the
-balancing, and the top is then rebuilt from the clock tree on; the
-script of this trial is not in the flow.
+In the first form the nearest groups stay on the long net that feeds the
+far groups' buffers. In the second the worst pin left is a dealer gate's
+clock pin alone at the end of a long leaf wire
+(``clknet_leaf_28_core_clk_root``), which a repeater at the group would
+take. The step goes into the clock-tree stage ahead of the balancing,
+and the top is then rebuilt from the clock tree on; the script of these
+trials is not in the flow.
