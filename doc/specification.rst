@@ -515,35 +515,57 @@ by the resizer, so that only the touched nets are routed again and the
 clock keeps its routes. The skew across the hierarchy is measured on
 the flat design by the project's own script.
 
-After detailed routing a repair stage works on the routed database's
-extracted wires (``flow/scripts/top_repair.tcl``). It moves each scan
-chain's successor of a synchronizer's first stage behind that
-synchronizer's second stage, so that the first stage feeds nothing else,
-and moves a register of the LLR stream that is clocked more than 30 ps
-from the stream's mean onto the ungated clock net within 40 um whose
-registers are clocked nearest that mean. It then repairs slew and
-capacitance, and hold at FF in both modes with a margin of 5 ps, since
-hold read 41 ps worse on the extracted wires than on the global route's
-(run top_route_03). Cells that it leaves as they were are locked while
-the new ones are legalized, the touched nets lose their wires and are
-routed again globally, and every other net loses its global route's
-guides. The router routes every net that has guides, so with the guides
-of the first global route kept it routed the whole top a second time
-over the old wires (4,086,651 violations, then a crash, run
-top_route_03); without them it routes the touched nets alone and keeps
-every other wire.
+The tree builder does not hold its cluster diameter on the registers'
+leaves, which spanned up to 297 um of the spine and gave the far registers
+clock slews over 200 ps (run top_cts_03). After the tree, the clock pins of
+every clock net that a buffer or a gate drives are cut into groups no wider
+than 40 um, first along x and then along y, and each group gets a BUFx12f
+at its centre, with repeaters at most 60 um apart where the group lies
+farther than that from the driver. A register of the LLR stream that is
+clocked more than 30 ps from the stream's mean then moves to the ungated
+clock net within 40 um whose registers are clocked nearest that mean, after
+the tree and again after the second balancing, since ``llr_tvalid`` missed
+the port-skew limit of 50 ps by up to 31 ps (runs top_signoff_02,
+top_cts_04). The scan stitching after placement puts each synchronizer's
+second stage directly behind its first stage, so that the first stage
+feeds nothing else.
 
-A second stage (``flow/scripts/top_eco.tcl``) then reads the repaired
-database's parasitics and repairs setup. The resizer leaves clock gates as
-they are, so a gate that misses its gating check takes its LVT twin, whose
-enable setup is shorter at SS (ICGx4, 50.8 ps against 72.2 ps at 40 ps of
-enable and 20 ps of clock slew). Setup is then repaired by Vt swaps alone,
-which keep every cell's footprint and pins, so that no wire changes.
-Inside the global router's incremental mode each swap took the wires of
-the cell's nets away, and outside it the resizer's first swap crashed in
-the router's callback, so the swaps are found in one session and applied
-to the database by odb in a second one, which fails if a net loses its
-wires. The final stage reads that stage's database.
+Hold read 41 ps worse at FF on the extracted wires than on the global
+route's on the tiles' token outputs into the merge's column registers (run
+top_route_03), and slew up to 470 ps on pins that the repair at global
+route had passed under 320 ps. Because the routed top takes no new cells
+without a second full detailed route, the repairs before detailed routing
+work to margins: a hold uncertainty of 50 ps, in place of the SDC's 10 ps,
+at every register that a tile output reaches through at most two cells,
+and a slew margin of 40% and a capacitance margin of 20% in the repair at
+global route.
+
+After detailed routing a stage (``flow/scripts/top_eco.tcl``) reads the
+routed database's extracted parasitics and repairs setup. The resizer
+leaves clock gates as they are, so a gate that misses its gating check
+takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps
+against 72.2 ps at 40 ps of enable and 20 ps of clock slew). Setup is then
+repaired by Vt swaps alone, which keep every cell's footprint and pins, so
+that no wire changes. Inside the global router's incremental mode each
+swap took the wires of the cell's nets away, and outside it the resizer's
+first swap crashed in the router's callback, so the swaps are found in one
+session and applied to the database by odb in a second one, which fails if
+a net loses its wires. The final stage reads that stage's database.
+
+A repair stage on the routed database (``flow/scripts/top_repair.tcl``,
+``make top-final TOP_ECO_SOURCE=repaired``) stays available but is not in
+the default flow. It relinks the scan chains at the synchronizers, moves
+the LLR stream's registers as above, repairs slew, capacitance and hold at
+FF in both modes on the extracted wires with margins of 10%, 10% and
+5 ps, legalizes only the new cells, and routes the top again. The router
+could not route the touched nets alone: with the first global route's
+guides kept it routed the whole top over the old wires (4,086,651
+violations, then a crash, run top_route_03), and with the untouched nets'
+guides taken off it counted 1,230,660 violations in its first pass (run
+top_repair_01). The stage therefore destroys every signal net's wires and
+routes the whole top again, which took two and a half hours and turned
+setup from -76.1 ps to -295.2 ps while hold improved from -37.6 ps to
+-20.5 ps (run top_route_04).
 
 At the top's first global route the gated branches were the widest source
 of skew: the RTL's ICGx1 drove its gated tree's root at a 284 ps slew, and

@@ -5,6 +5,10 @@ TOP_BUILD ?= build/top
 TOP_ORFS = $(abspath $(TOP_BUILD)/orfs)
 TOP_TILE_VIEWS ?= build/tile/views
 TOP_TILE_GDS ?= build/tile/final/irc_tile.gds
+# The repair stage after detailed routing routes the whole top again, which
+# took two and a half hours and lost setup (run top_route_04), so the Vt
+# swaps read the routed database unless this names the repair stage's.
+TOP_ECO_SOURCE ?= routed
 TOP_SYNTH_RESULT = $(TOP_ORFS)/results/asap7/irc_top/base/1_2_yosys.v
 
 # DFFHQx4 has no scan twin, and SDF* stays out of mapping because the flow
@@ -18,7 +22,7 @@ top_orfs = $(MAKE) -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	NUM_CORES=8
 
-top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)" QT_QPA_PLATFORM=offscreen \
+top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ECO_SOURCE=$(TOP_ECO_SOURCE) DONT_USE_CELLS="$(TOP_DONT_USE)" QT_QPA_PLATFORM=offscreen \
 	/usr/bin/time -f "$(1)$(2) %e s, %M kB" -a -o $(TOP_BUILD)/logs/times.txt \
 	openroad -no_init -no_splash -threads 8 -exit \
 	-log $(TOP_BUILD)/logs/$(1)$(2).log flow/scripts/top_$(1).tcl
@@ -80,28 +84,28 @@ $(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/report.inputs
 
 # clock tree and timing repair
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_leaves.tcl flow/scripts/port_clocks.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)
 
 # clock gates balanced again on a first global route
 $(TOP_BUILD)/balanced.inputs: $(TOP_BUILD)/cts.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/top_balance.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/port_clocks.tcl flow/scripts/top_balance.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balanced.inputs
 	$(call top_openroad,balance)
 
 # global route and repair on its parasitics
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/balanced.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/scan_hold.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/scan_hold.tcl flow/scripts/hold_margin.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
 
 # last repair round, routed incrementally
 $(TOP_BUILD)/grt_repaired.inputs: $(TOP_BUILD)/grt.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_grt_repair.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/hold_margin.tcl flow/scripts/top_grt_repair.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt_repaired.odb: $(TOP_BUILD)/grt_repaired.inputs
 	$(call top_openroad,grt_repair)
@@ -116,14 +120,15 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 # scan order, slew and hold repaired on the extracted wires, the touched
 # nets routed again
 $(TOP_BUILD)/repaired.inputs: $(TOP_BUILD)/routed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_repair.tcl flow/scripts/flow_checks.tcl flow/scripts/top_repair.tcl flow/scripts/top_repair_route.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_repair.tcl flow/scripts/flow_checks.tcl flow/scripts/port_clocks.tcl flow/scripts/top_repair.tcl flow/scripts/top_repair_route.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
 	$(call top_openroad,repair)
 	$(call top_openroad,repair_route)
 
-# setup repair by Vt swaps on the repaired database's parasitics
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/repaired.odb FORCE
+# setup repair by Vt swaps on the routed wires' parasitics, on the routed
+# database or, with TOP_ECO_SOURCE=repaired, on the repair stage's
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/$(TOP_ECO_SOURCE).odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs

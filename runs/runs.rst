@@ -380,6 +380,33 @@ with propagated clocks after it.
      - not run
      - not run
      - 362 leaf nets, widest 297.1 um
+   * - top_route_04
+     - irc_top
+     - repair stage on run top_route_03's routed top, every signal net routed again (2 h 29 min), then Vt swaps and the final stage
+     - -116.8 after the swaps (-295.2 after the second route)
+     - -120.4 (-16,104.9 before the swaps)
+     - -20.5
+     - none
+     - 1 router violation left at the cap of 20 passes
+     - 376 slew and 724 hold buffers; 453 SLVT (0.64%)
+   * - top_signoff_04
+     - irc_top
+     - full sign-off run with --record on run top_route_04's final database; stopped by the machine's shutdown
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - crossings passes; nothing else read, no row recorded
+   * - top_cts_04
+     - irc_top
+     - placement and clock tree against the tile's clock-tree views (trial): leaf split, port register move, tile alignment tried
+     - -30.7 (estimated)
+     - -94.4
+     - +8.8 (estimated)
+     - not run
+     - not run
+     - 228 leaf buffers, 41 repeaters; widest leaf 40.0 um; 0 clock pins over 60 ps; flat skew 238.8 ps (estimated)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -389,4 +416,5 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 (global route of run top_grt_05, unfinished)", "Top clock tree 2: output
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
-smaller sink clusters (trial)".
+smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)".

@@ -201,3 +201,64 @@ proc buffer_macro_clock_pins {block master_name pin_name buffer_name limit halo}
     }
     puts "macro clock pins given repeaters: $buffered"
 }
+
+# a hardened block's insertion delay, ps: the mean of the rising
+# min_clock_tree_path and max_clock_tree_path arcs of its clock pin in its
+# timing view
+proc view_insertion_delay {liberty_path} {
+    set file [open $liberty_path]
+    set text [read $file]
+    close $file
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+        if {![regexp $pattern $text -> delay]} {
+            error "no $type arc in $liberty_path"
+        }
+        lappend delays $delay
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# hardened blocks clocked ahead of the spine's registers
+# The builder delays the spine's register tree by the tiles' insertion
+# delay, but in the trial of run top_cts_04 the spine's ungated registers
+# arrived about 75 ps after the tiles' registers (flat, estimated wires),
+# so that hold into the spine and setup into the tiles lost that much. When
+# the registers' mean arrival lies more than the threshold after the
+# blocks' clock pins plus their insertion delay, every block's clock pin
+# gets the same chain of strong buffers.
+proc delay_macros_to_registers {block master_name pin_name clock_port insertion threshold stage_master stage_delay {prefix macro_align}} {
+    sta::worst_slack_cmd max
+    set root [[$block findBTerm $clock_port] getNet]
+    set registers [mean_register_arrival [clock_leaf_pins $root]]
+    if {$registers eq ""} {
+        error "no ungated register on $clock_port"
+    }
+    set sum 0.0
+    set insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            set sum [expr {$sum + [get_property [get_pins "[$inst getName]/$pin_name"] arrival_max_rise]}]
+            lappend insts $inst
+        }
+    }
+    if {[llength $insts] == 0} {
+        error "no instance of $master_name"
+    }
+    set macros [expr {$sum / [llength $insts] + $insertion}]
+    set offset [expr {$registers - $macros}]
+    puts [format "ungated registers at %.1f ps, %s registers at %.1f ps (pins plus %.1f ps)" \
+        $registers $master_name $macros $insertion]
+    if {$offset <= $threshold} {
+        return
+    }
+    set stages [expr {max(1, int(round($offset / $stage_delay)))}]
+    set master [[ord::get_db] findMaster $stage_master]
+    set index 0
+    foreach inst $insts {
+        delay_clock_pin $block [$inst findITerm $pin_name] $master $stages "${prefix}_$index"
+        incr index
+    }
+    puts [format "%s clock pins delayed by %d stages for %.1f ps" $master_name $stages $offset]
+}

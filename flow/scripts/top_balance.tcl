@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -43,7 +44,10 @@ advance_late_gates $block core_clk $gate_late_threshold
 remove_unloaded_clock_buffers $block
 estimate_parasitics -global_routing
 delay_early_macros $block $tile_master core_clk $gate_early_threshold $macro_delay_cell $macro_delay_stage route_macro_delay
+set tile_insertion [view_insertion_delay $tile_views/${tile_master}_ss.lib]
+delay_macros_to_registers $block $tile_master core_clk core_clk $tile_insertion $macro_align_threshold $macro_delay_cell $macro_delay_stage route_macro_align
 delay_early_gates $block core_clk $gate_early_threshold $gate_delay_cell $gate_delay_stage route_gate_delay
+move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -36,6 +38,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 join_open_clock_pins $block
+report_clock_leaf_spans $block
+split_long_clock_leaves $block $clock_leaf_span $clock_leaf_buffer $clock_leaf_reach
+report_clock_leaf_spans $block
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 buffer_macro_clock_pins $block $tile_master core_clk $macro_repeater_cell $macro_repeater_limit $tile_halo
@@ -52,6 +57,11 @@ delay_early_gates $block core_clk $gate_early_threshold $gate_delay_cell $gate_d
 # The tiles' clock pins come up to 65 ps apart off the builder's tree: the
 # early ones get buffers up to the latest.
 delay_early_macros $block $tile_master core_clk $gate_early_threshold $macro_delay_cell $macro_delay_stage
+estimate_parasitics -placement
+set tile_insertion [view_insertion_delay $tile_views/${tile_master}_ss.lib]
+delay_macros_to_registers $block $tile_master core_clk core_clk $tile_insertion $macro_align_threshold $macro_delay_cell $macro_delay_stage
+estimate_parasitics -placement
+move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
 detailed_placement -max_displacement $max_displacement
 
 # port budgets from the tree's mean arrival

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] flow_checks.tcl]
 define_corners ss ff
 read_corner_libraries ss SS
 read_corner_libraries ff FF
-read_db $build_dir/repaired.odb
+read_db $build_dir/$::env(TOP_ECO_SOURCE).odb
 set block [ord::get_db_block]
 set_thread_count $route_threads
 
@@ -69,7 +69,7 @@ foreach cell [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_R"] {
 
 # Setup is repaired by Vt swaps alone, which keep every cell's footprint
 # and pins, so that the routed wires stay as they are. Buffering is left to
-# the repair stage before this one, whose touched nets are routed again.
+# the repair stage, whose touched nets are routed again.
 unset_dont_use [get_lib_cells $fast_vt_cells]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \

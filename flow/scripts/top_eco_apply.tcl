@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
-read_db $build_dir/repaired.odb
+read_db $build_dir/$::env(TOP_ECO_SOURCE).odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

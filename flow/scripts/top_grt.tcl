@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] hold_margin.tcl]
 source [file join [file dirname [info script]] scan_hold.tcl]
 
 define_corners ss ff
@@ -57,7 +58,9 @@ report_worst_slack -min -digits 1
 # addDirtyNet, run top_route_01). This round runs on the first route's
 # parasitics and the whole top is routed again after it; the last round,
 # in a stage of its own, is routed incrementally.
-repair_design
+# Slew on the extracted wires read up to 470 ps on pins that this repair
+# had passed under 320 (run top_route_03), so it works to a margin.
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $fast_vt_cells]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -71,6 +74,9 @@ report_fast_vt_share [ord::get_db_block] $fast_vt_cells
 # edge through a clock gate and leaves the gated registers untimed (in a
 # trial, 344 links missed in shift mode, and functional hold repair then
 # spent over 1,500 iterations on the gated registers' SI pins).
+report_worst_slack -min -digits 1
+raise_tile_capture_hold_margin [ord::get_db_block] $tile_master $tile_capture_hold_uncertainty $tile_capture_depth
+report_worst_slack -min -digits 1
 fix_scan_hold [ord::get_db_block] $hold_margin $scan_hold_cell $scan_hold_stage $scan_hold_stages
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells $hold_cells]

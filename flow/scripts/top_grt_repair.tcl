@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] hold_margin.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -39,6 +40,9 @@ unset_dont_use [get_lib_cells $fast_vt_cells]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells $fast_vt_cells]
+report_worst_slack -min -digits 1
+raise_tile_capture_hold_margin [ord::get_db_block] $tile_master $tile_capture_hold_uncertainty $tile_capture_depth
+report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
 set_case_analysis 1 [get_ports {scan_en test_mode}]

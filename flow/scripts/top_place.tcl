@@ -281,6 +281,41 @@ for {set index 0} {$index < $spine_chains} {incr index} {
 dict set chains [expr {$scan_chains - 1}] \
     [lmap entry [lsort -integer -index 0 [dict get $domains fabric_clk]] { list flop [lindex $entry 2] }]
 
+# synchronizers
+# A chain that leaves a synchronizer's first stage for anything but its
+# second stage fails the crossing check (run top_signoff_02), so each
+# second stage is taken out of its place and follows its first stage.
+set second_stages {}
+dict for {chain elements} $chains {
+    foreach element $elements {
+        lassign $element kind inst
+        set name [expr {$kind eq "flop" ? [$inst getName] : ""}]
+        if {[string match *_sync/stage1\$* $name]} {
+            set second [$block findInst [string map {/stage1$ /q$} $name]]
+            if {$second eq "NULL"} {
+                error "$name has no second stage"
+            }
+            dict set second_stages $name $second
+        }
+    }
+}
+set moved [lmap second [dict values $second_stages] { $second getName }]
+dict for {chain elements} $chains {
+    set reordered {}
+    foreach element $elements {
+        lassign $element kind inst
+        if {$kind eq "flop" && [$inst getName] in $moved} {
+            continue
+        }
+        lappend reordered $element
+        if {$kind eq "flop" && [dict exists $second_stages [$inst getName]]} {
+            lappend reordered [list flop [dict get $second_stages [$inst getName]]]
+        }
+    }
+    dict set chains $chain $reordered
+}
+puts "synchronizer second stages moved behind their first: [llength $moved]"
+
 # stitching
 set chain_report [open $build_dir/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] .. top settings_repair.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -112,125 +113,8 @@ foreach first [$block getInsts] {
 puts "synchronizers relinked in the scan chains: $relinked"
 
 # port registers clocked off their stream's mean
-# u_merge/llr_tvalid hung with eight other registers on a long-wire buffer
-# at the far end of its clock leaf and was clocked 78 ps after the mean of
-# the port registers, against a limit of 50 ps (run top_signoff_02). A
-# stream register that far from its stream's mean moves to the ungated
-# clock net nearby whose registers are clocked nearest that mean.
-# the clock port behind a clock net through buffers alone, or nothing
-# when a gate or any other cell lies between
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set ports [$net getBTerms]
-        if {[llength $ports] > 0} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return ""
-}
-
-# the register behind a net, through buffers
-proc driving_register {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            return [$inst getName]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || ![string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
-
-# Database names keep the netlist's escaped brackets, which the timer's
-# patterns take as they are.
-proc clock_arrival {pin} {
-    set pins [get_pins -quiet $pin]
-    if {[llength $pins] != 1} {
-        error "clock pin $pin not found"
-    }
-    return [get_property $pins arrival_max_rise]
-}
-
 report_worst_slack -max -digits 1
-foreach pattern $port_skew_streams {
-    set arrivals [dict create]
-    foreach port [$block getBTerms] {
-        if {[$port getIoType] ne "OUTPUT" || ![string match $pattern [$port getName]]} {
-            continue
-        }
-        set driver [driving_register [$port getNet]]
-        if {$driver ne ""} {
-            dict set arrivals $driver [clock_arrival $driver/CLK]
-        }
-    }
-    if {[dict size $arrivals] == 0} {
-        error "no registers drive the ports $pattern"
-    }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-    dict for {name arrival} $arrivals {
-        if {abs($arrival - $mean) <= $port_skew_target} {
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "port register $name is not in the database"
-        }
-        lassign [$inst getLocation] x y
-        set root [clock_root [[$inst findITerm CLK] getNet]]
-        set reach [expr {int($port_skew_reach * 1000)}]
-        set candidates [dict create]
-        foreach other [$block getInsts] {
-            set clock [$other findITerm CLK]
-            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || $other eq $inst} {
-                continue
-            }
-            lassign [$other getLocation] ox oy
-            if {abs($ox - $x) + abs($oy - $y) > $reach} {
-                continue
-            }
-            dict lappend candidates [[$clock getNet] getName] [clock_arrival [$other getName]/CLK]
-        }
-        set best ""
-        set best_error [expr {abs($arrival - $mean)}]
-        dict for {net_name values} $candidates {
-            set net [$block findNet $net_name]
-            if {$root eq "" || [clock_root $net] ne $root} {
-                continue
-            }
-            set candidate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            if {abs($candidate - $mean) < $best_error} {
-                set best $net
-                set best_error [expr {abs($candidate - $mean)}]
-            }
-        }
-        if {$best eq ""} {
-            puts [format "port register %s: clock at %.1f ps, mean %.1f ps, no better net in reach" $name $arrival $mean]
-            continue
-        }
-        set clock [$inst findITerm CLK]
-        $clock disconnect
-        $clock connect $best
-        puts [format "port register %s: clock at %.1f ps, mean %.1f ps, moved to %s (%.1f ps off)" \
-            $name $arrival $mean [$best getName] $best_error]
-    }
-}
+move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
 
 # slew and capacitance on the extracted wires
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose

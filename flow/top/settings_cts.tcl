@@ -4,6 +4,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# the builder's leaves are cut to this span along x, um, each group behind
+# its own buffer, with repeaters on a group's wire at most this far apart
+set clock_leaf_span 40
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_reach 60
 # clock gates: the RTL's ICGx1 is too weak for a gated tree spread along the
 # spine (see size_clock_gates)
 set clock_gate_cell ICGx4_ASAP7_75t_R
@@ -27,6 +32,9 @@ set gate_delay_stage 27
 # buffers at the pin's driver
 set macro_delay_cell BUFx24_ASAP7_75t_L
 set macro_delay_stage 27
+# and every tile's clock pin, when the tiles' registers (pin plus the view's
+# insertion delay) arrive more than this ahead of the ungated registers, ps
+set macro_align_threshold 10
 # gated branches more than this after the ungated registers, ps, are moved
 # up the tree
 set gate_late_threshold 20
@@ -34,9 +42,20 @@ set gate_late_threshold 20
 set macro_repeater_cell BUFx24_ASAP7_75t_L
 set macro_repeater_limit 60
 
+# output streams whose registers are held near their mean clock arrival:
+# at most this far from it, ps, and moved only to clock nets this close, um
+set port_skew_streams {llr_*}
+set port_skew_target 30
+set port_skew_reach 40
+
 # timing repair margins, ps
 set setup_margin 5
 set hold_margin 10
+# hold uncertainty at the registers that capture the tiles' outputs, in the
+# repairs before the route, ps (the SDC's 10 plus the gap of run top_route_03)
+set tile_capture_hold_uncertainty 50
+# counting the registers that a tile output reaches through this many cells
+set tile_capture_depth 2
 
 # hold buffers
 # The platform bars the HB delay cells with every *xp* cell. Freed for hold

@@ -7,11 +7,6 @@ set repair_slew_margin 10
 set repair_cap_margin 10
 # the router's passes on the touched nets, at most
 set repair_route_iterations 20
-# output streams whose registers are held near their mean clock arrival:
-# at most this far from it, ps, and moved only to clock nets this close, um
-set port_skew_streams {llr_*}
-set port_skew_target 30
-set port_skew_reach 40
 # the second detailed route runs on fourteen cores, with nothing beside it,
 # at a fixed count so that its result repeats
 set repair_route_threads 14

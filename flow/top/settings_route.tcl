@@ -21,3 +21,6 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # detailed route runs on ten cores, leaving the rest to the tile, at a fixed
 # count so that its result repeats
 set route_threads 10
+# slew and capacitance margins of the repair at global route, percent
+set grt_slew_margin 40
+set grt_cap_margin 20

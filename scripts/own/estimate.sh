@@ -15,8 +15,8 @@ tile_views=${OWN_EST_TILE_VIEWS:-build/tile/abstract}
 status=0
 for level in ${@:-tile top}; do
     case $level in
-        tile) database=$tile_db; module=irc_tile; macro_libs="" ;;
-        top) database=$top_db; module=irc_top; macro_libs=$tile_views/irc_tile_ss.lib ;;
+        tile) database=$tile_db; module=irc_tile; macro_libs=""; settings=flow/tile/settings_cts.tcl ;;
+        top) database=$top_db; module=irc_top; macro_libs=$tile_views/irc_tile_ss.lib; settings=flow/top/settings_cts.tcl ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
     if [ ! -f "$database" ]; then
@@ -25,7 +25,7 @@ for level in ${@:-tile top}; do
         continue
     fi
     rm -f "$out/$module.v" "$out/$module.spef"
-    OWN_DB=$database OWN_NETLIST=$out/$module.v OWN_SPEF=$out/$module.spef OWN_MACRO_LIBS=$macro_libs \
+    OWN_DB=$database OWN_NETLIST=$out/$module.v OWN_SPEF=$out/$module.spef OWN_MACRO_LIBS=$macro_libs OWN_CTS_SETTINGS=$settings \
         /usr/bin/time -f "estimate_$level %e s, %M kB" -a -o "${OWN_OUT:-build/own}/logs/times.txt" \
         openroad -no_init -no_splash -threads "${OWN_THREADS:-4}" -exit "$here/estimate.tcl" \
         > "${OWN_OUT:-build/own}/logs/estimate_$level.log" 2>&1 || { echo "$level: estimate failed"; status=1; }

@@ -20,7 +20,10 @@ if {[info exists ::env(OWN_MACRO_LIBS)]} {
 }
 read_db $database
 
-# wires from the placement, as the flow estimates them
+# wires from the placement, as the flow estimates them, with the clock
+# nets on the layer that the level's clock-tree stage counts them on
 source $platform_dir/setRC.tcl
+source $::env(OWN_CTS_SETTINGS)
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement -spef_file $spef
 write_verilog $netlist
