@@ -253,6 +253,24 @@ with propagated clocks after it.
      - none
      - 0 (drc, routing and lvs pass)
      - 20.3 mW, IR 0.20%
+   * - tile_route_05
+     - irc_tile
+     - GDS and views, from an empty build folder, same flow as tile_route_04
+     - -21.5 (global route)
+     - -322
+     - +10.0 (global route)
+     - none
+     - 0 (router)
+     - as tile_route_04
+   * - tile_signoff_04
+     - irc_tile
+     - full sign-off run on the tile of tile_route_05: SIGNOFF PASS
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - 0 (drc, routing and lvs pass)
+     - 20.3 mW, IR 0.20%
    * - top_grt_05
      - irc_top
      - global route (tile views of the tile's clock-tree stage)
@@ -417,4 +435,4 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
-route", "Top clock tree 4: leaf split, port register and tile alignment (trial)".
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5".
