@@ -425,6 +425,24 @@ with propagated clocks after it.
      - not run
      - not run
      - 228 leaf buffers, 41 repeaters; widest leaf 40.0 um; 0 clock pins over 60 ps; flat skew 238.8 ps (estimated)
+   * - top_grt_08
+     - irc_top
+     - placement to the incremental repair round, against the views of tile_route_05
+     - +1.3
+     - 0
+     - -25.3 (one input port; 50 ps uncertainty at the registers fed by the tiles)
+     - none
+     - not run
+     - 73,400 cells; 330 SLVT (0.45%); 1,886 hold buffers in the last round
+   * - top_route_05
+     - irc_top
+     - detailed route of top_grt_08, running when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - 17,171 router violations at 30% of the first pass
+     - not read
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -435,4 +453,4 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
-route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5".
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8".

@@ -12,29 +12,38 @@ between them.
 ![irc_top routed, twelve tiles and the spine (run top_route_03)](runs/top_route_03.png)
 
 The design is **not signed off**. The tile is: it passed a full `signoff`
-run (run tile_signoff_03, SIGNOFF PASS). The RTL, the reference model, the
+run again on this build machine (run tile_signoff_04, SIGNOFF PASS, the
+same figures as run tile_signoff_03). The RTL, the reference model, the
 testbench and the flow through clock trees, routing, GDS and views exist
 for both levels, and the RTL is frozen at commit `bff9964`, with one change
 since, which arms a tile assertion later for the top's gate-level
-simulation (the specification, section RTL freeze). The top of run
-top_route_03, routed without router violations and repaired by Vt swaps
-alone, went through a full `signoff` run with drc (run top_signoff_03):
-SIGNOFF FAIL. Setup, drc, LVS, routing, IR drop and the logic checks pass;
-hold, slew, capacitance, the port skew of one register, clock slew on long
-clock leaves and one scan link fail, and the run lacks its record row.
-Each miss is a row in `signoff/pending`. A repair stage after detailed
-routing now relinks the scan chains at the synchronizers, moves the port
-register's clock, repairs slew, capacitance and hold on the extracted
-wires and routes the top again in full; its first full run (run
-top_route_04) had not finished when this README was written. What follows says which figures come from which run.
+simulation (the specification, section RTL freeze). The last full
+`signoff` run of the top (run top_signoff_03, on the routed top of run
+top_route_03) gave SIGNOFF FAIL: setup, drc, LVS, routing, IR drop and
+the logic checks pass; hold, slew, capacitance, the port skew of one
+register, clock slew on long clock leaves and one scan link failed, and
+the run lacked its record row. Each open miss is a row in
+`signoff/pending`. The repair stage with a second full route (run
+top_route_04) took setup to -295.2 ps, so the flow now works on the
+causes before routing: the clock-tree stage splits the long clock
+leaves, moves the LLR port register and delays the tiles' clock pins to
+the spine's registers, the scan stitching keeps each synchronizer's
+stages together, and the repairs at global route work to hold and slew
+margins (runs top_cts_04, top_grt_08). The top built so reached global
+route with setup +1.3 ps and hold -25.3 ps on one input port; its
+detailed route (run top_route_05) was running when this README was
+written, so none of its figures are below. What follows says which
+figures come from which run.
 
 ## Targets and results
 
-Figures come from the runs named. The tile's come from run
-tile_signoff_03 (`signoff run signoff/irc_tile.toml --record`) on the tile
-of run tile_route_04, built on the flow of commit `0c33115` and streamed to
-GDS with the writer of commit `8d52ec0`, which also reads the SLVT
-layouts. The routed top's come from runs top_route_03 and top_signoff_03
+Figures come from the runs named. The tile's come from runs
+tile_signoff_03 and tile_signoff_04 (`signoff run signoff/irc_tile.toml
+--record`), which gave the same figures on the tiles of runs tile_route_04
+and tile_route_05, built on the flow of commit `0c33115` (run
+tile_route_05 at commit `91f59d3`, whose tile stages are the same) and
+streamed to GDS with the writer of commit `8d52ec0`, which also reads the
+SLVT layouts. The routed top's come from runs top_route_03 and top_signoff_03
 (the full sign-off run; run top_signoff_02 on the same database lacked
 drc) on the flow of commit `84f7580`, with the tile of run tile_route_04
 by its routed views, and the own checks named read both final databases
@@ -46,7 +55,7 @@ The RTL is that of commit `bff9964` and the bench that of commit
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | run tile_signoff_03 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | runs tile_signoff_03, tile_signoff_04 |
 | compute clock at SS, top | 1.0 GHz | met: setup passes in both modes at every corner (sign-off); -76.1 ps on the extracted wires before the Vt swaps; -32.3 ps in flat timing on a factor-broadcast path into tile 6 | runs top_signoff_03, top_route_03 |
 | hold at FF | no violation | tile +2.8 ps routed (sign-off); top -37.6 ps at FF, 157 endpoints, and -9.1 ps at SS (sign-off), tile token outputs into the merge's column registers; -45.2 ps on the same path in flat timing | runs tile_signoff_03, top_signoff_03 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
@@ -58,7 +67,7 @@ The RTL is that of commit `bff9964` and the bench that of commit
 | SLVT share | at most 25% of cells | tile 0%, top 0.61%, 0.05% of all placed cells | `make signoff-own-layout` on the final databases of runs tile_route_04 and top_route_03 |
 | placed cells | about 402,000 | 890,849: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | run tile_signoff_03 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | runs tile_signoff_03, tile_signoff_04 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, LVS, routing, setup, IR drop, power, gatesim (20 of 20), rtl, equiv, coverage and mutants among 25 checks that pass; open slack (hold), electrical (slew on 486 pins at SS, capacitance on one pin), clocks (port skew of one register, clock slew on 208 pins at TT) and crossings (one scan link from a synchronizer's first stage); record failed (run made without `--record`) | run top_signoff_03 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 271 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_03, top_signoff_03; `make signoff-own-ir` |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
@@ -92,25 +101,39 @@ Open:
   tile's clock; slew misses on 486 pins at SS (the dealer's stage-1
   gate's scan enable at 650 ps, the RE data registers up to 471 ps) and
   capacitance on one; one scan link leaves a synchronizer's first stage
-  for tile 0's scan input, which the crossings check rejects; port skew
+  for tile 0's scan input, which the crossings check rejected (it passed
+  in the stopped run top_signoff_04 after the scan relinks, and the
+  stitching now keeps the stages together); port skew
   misses on `u_merge/llr_tvalid` (77.9 ps against 50 ps at SS); and clock
   slew misses on 208 pins at TT (260 ps against 60 ps). The record check
   fails because the run was made without `--record`. Each miss is a row
   in `signoff/pending`.
-- Repair after routing. The repair stage (`flow/scripts/top_repair.tcl`,
-  before the Vt-swap stage) relinks the chains so that each
-  synchronizer's first stage feeds only its second, moves
-  `u_merge/llr_tvalid` to a clock net near the stream's mean, and repairs
-  slew, capacitance and hold on the extracted wires (on run top_route_03:
-  376 slew buffers, 724 hold buffers). Routing only the touched nets
-  again made the router count 1,230,660 violations in its first pass
-  (run top_repair_01), so the stage routes every signal net again; that
-  run (top_route_04) had not finished when this README was written, and
-  nothing of it is signed off.
-- Clock slew. The 208 slow clock pins sit on tree leaves of up to 24
-  registers that span up to 275 um along the spine, although the tree was
-  built with a 40 um cluster diameter (run top_signoff_03). The fix
-  belongs to the clock-tree stage and reruns everything after it.
+- Repair after routing. The repair stage on the routed database
+  (`flow/scripts/top_repair.tcl`, now only by `make top-final
+  TOP_ECO_SOURCE=repaired`) relinked the scan chains, moved the port
+  register's clock and inserted 376 slew and 724 hold buffers on run
+  top_route_03's extracted wires. The router could not route the touched
+  nets alone (run top_repair_01), and the full second route (2 h 29 min,
+  run top_route_04) took hold from -37.6 to -20.5 ps but setup from
+  -76.1 to -295.2 ps, -116.8 ps after the Vt swaps. Its paths were lost
+  with the build machine before they were read, so the setup loss is
+  not explained. The default flow now goes from the detailed route to
+  the Vt swaps.
+- Clock tree and skew. The clock-tree stage cuts every clock net's pins
+  into groups of at most 40 um behind their own buffers (no clock pin
+  over 60 ps at SS on estimated wires, run top_cts_04). A flat estimate
+  of the clock-tree stage showed the spine's registers clocked about
+  75 ps after the tiles', the cause of the hold misses into the merge and
+  of the flat setup miss into the tiles; the stage now delays the tiles'
+  clock pins by that offset, read from the tile's view (73.3 ps in run
+  top_grt_08). After the balancing stage's first global route the tiles
+  read 35 ps after the spine's registers instead. The flat skew
+  estimate of run top_cts_04, before that change, was 238.8 ps, with the
+  spine's own registers spread over 161 ps; the 100 ps target is not
+  reached by any measured run.
+- Top routing. Run top_route_05 (detailed route of run top_grt_08) was
+  running when this README was written; the Vt-swap and final stages and
+  a full `signoff run --record` of the top follow it.
 - Earlier top runs: the first routed top (runs top_route_01 and
   top_signoff_01) missed setup by 103.3 ps and hold by 172.1 ps and had
   static IR drop of 2.10% (VDD) and 9.80% (VSS) before the grid reached
@@ -162,8 +185,8 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It takes about 35 minutes on this machine, more
-than the 20 aimed at, because of the two mutant runs.
+top's synthesized netlist. It took 18 minutes on four cores of this
+build machine at commit `a457a07`, within the 20 aimed at.
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
 `xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
