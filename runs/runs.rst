@@ -436,12 +436,12 @@ with propagated clocks after it.
      - 73,400 cells; 330 SLVT (0.45%); 1,886 hold buffers in the last round
    * - top_route_05
      - irc_top
-     - detailed route of top_grt_08, running when recorded
+     - detailed route of top_grt_08, running when recorded (10 threads)
      - not read
      - not read
      - not read
      - not read
-     - 17,171 router violations at 30% of the first pass
+     - 1,072 router violations after the 9th pass (47,694 after the first; run top_route_03: 102 after the 6th)
      - not read
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder

@@ -132,8 +132,11 @@ Open:
   spine's own registers spread over 161 ps; the 100 ps target is not
   reached by any measured run.
 - Top routing. Run top_route_05 (detailed route of run top_grt_08) was
-  running when this README was written; the Vt-swap and final stages and
-  a full `signoff run --record` of the top follow it.
+  running when this README was written, with 1,072 router violations left
+  after its 9th pass (47,694 after the first), slower to converge than
+  run top_route_03 (102 after the 6th), which carried about 4,000 fewer
+  repair and hold cells; the Vt-swap and final stages and a full
+  `signoff run --record` of the top follow it.
 - Earlier top runs: the first routed top (runs top_route_01 and
   top_signoff_01) missed setup by 103.3 ps and hold by 172.1 ps and had
   static IR drop of 2.10% (VDD) and 9.80% (VSS) before the grid reached
