@@ -18,9 +18,10 @@ set hold_max_iterations 1500
 set routing_adjustment {M2 0.35 M3 0.3 M4 0.1 M5 0.15 M6 0.05 M7 0.1}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 
-# detailed route runs on ten cores, leaving the rest to the tile, at a fixed
-# count so that its result repeats
-set route_threads 10
+# The top's detailed route runs after the tile's views are written, so it
+# takes fourteen of the fifteen cores. The count is fixed, so that its
+# result repeats.
+set route_threads 14
 # slew and capacitance margins of the repair at global route, percent
 set grt_slew_margin 40
 set grt_cap_margin 20
