@@ -129,7 +129,7 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
 # setup repair by Vt swaps on the routed wires' parasitics, on the routed
 # database or, with TOP_ECO_SOURCE=repaired, on the repair stage's
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/$(TOP_ECO_SOURCE).odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/hold_vt.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_openroad,eco)

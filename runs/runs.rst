@@ -436,13 +436,22 @@ with propagated clocks after it.
      - 73,400 cells; 330 SLVT (0.45%); 1,886 hold buffers in the last round
    * - top_route_05
      - irc_top
-     - detailed route of top_grt_08, running when recorded (10 threads)
+     - detailed route of top_grt_08 (10 threads), stopped with the build machine during its 10th pass
      - not read
      - not read
      - not read
      - not read
      - 1,072 router violations after the 9th pass (47,694 after the first; run top_route_03: 102 after the 6th)
      - not read
+   * - top_grt_09
+     - irc_top
+     - placement to the incremental repair round, rebuilt from an empty folder against the views of the rebuilt tile
+     - +1.3
+     - 0
+     - -25.3 (the input port of top_grt_08)
+     - none
+     - not run
+     - 73,400 cells; 330 SLVT (0.45%); the same as top_grt_08
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -453,4 +462,4 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
-route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8".
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals".

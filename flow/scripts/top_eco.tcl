@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] .. top settings_eco.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
+source [file join [file dirname [info script]] hold_vt.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -77,6 +78,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
     -skip_buffer_removal -skip_last_gasp -verbose
 set_dont_use [get_lib_cells $fast_vt_cells]
 report_fast_vt_share $block $fast_vt_cells
+slow_hold_paths $eco_hold_target $eco_hold_setup_keep $eco_hold_rounds
 
 set swaps [open $build_dir/reports/eco_swaps.txt w]
 foreach inst [$block getInsts] {
