@@ -546,7 +546,12 @@ leaves clock gates as they are, so a gate that misses its gating check
 takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps
 against 72.2 ps at 40 ps of enable and 20 ps of clock slew). Setup is then
 repaired by Vt swaps alone, which keep every cell's footprint and pins, so
-that no wire changes. Inside the global router's incremental mode each
+that no wire changes. Hold misses left on the routed wires are treated
+the same way in the other direction: on every path under 5 ps of hold
+slack at FF, each data cell takes its RVT twin if every path through it
+keeps 40 ps of setup slack at SS. A swap gains only a few ps on the strong
+buffers that long wires carry (2.6 ps on the RE port path of run
+top_grt_09), so this catches small misses only. Inside the global router's incremental mode each
 swap took the wires of the cell's nets away, and outside it the resizer's
 first swap crashed in the router's callback, so the swaps are found in one
 session and applied to the database by odb in a second one, which fails if

@@ -54,4 +54,14 @@ the tail, and the tiles' alignment at the balancing stage, which now
 delays early tiles to the latest tile before it compares them with the
 spine, leaves the tiles 35 ps late; neither change is in this run.
 
+A trial of the first (not in the flow) hung each far group of a buffered
+leaf on the input net of the nearest leaf buffer behind the same clock
+gate, through two buffers, which took 34 far groups off their repeaters.
+It made things worse: the clock pins spread from 874 to 1,220 ps, since
+some of those input nets lie on a higher level of the tree than the
+group's own leaf (20 registers 110 to 190 ps early), and the late-gate
+step then moved two of the merge's column gates up by 85 and 105 ps.
+The trial's trace also found 264 fewer register clock pins with an
+arrival (10,238 against 10,502), which was not analysed. Balancing a far group needs its arrival, not its stage count.
+
 Detailed routing followed on fourteen threads (run top_route_06).
