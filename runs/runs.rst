@@ -452,6 +452,24 @@ with propagated clocks after it.
      - none
      - not run
      - 73,400 cells; 330 SLVT (0.45%); the same as top_grt_08
+   * - tile_signoff_05
+     - irc_tile
+     - full sign-off of the rebuilt tile (``--record``)
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - drc passes (36 of 160 windows)
+     - SIGNOFF PASS, the figures of tile_signoff_04
+   * - top_route_06
+     - irc_top
+     - detailed route of top_grt_09 (14 threads), running when recorded
+     - not read
+     - not read
+     - not read
+     - not read
+     - 249 router violations after the 15th pass, nearly all in 40 x 20 um at the spine's centre
+     - not read
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -462,4 +480,4 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
-route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals".
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6".

@@ -12,6 +12,12 @@ the same repairs and the same slack::
     top grt_repair     328 s   tns max 0.0, worst slack max 1.3, worst slack min -25.3
                                SLVT cells: 330 of 73400 (0.45%)
 
+The full sign-off run of the rebuilt tile (run tile_signoff_05,
+``signoff run signoff/irc_tile.toml -j 8 --record``) gave SIGNOFF PASS,
+26 checks passed, with the same 15 recorded figures as runs
+tile_signoff_03 and tile_signoff_04 (setup +19.0 ps, hold +2.8 ps,
+20.3 mW), so ``runs/signoff.csv`` did not change.
+
 The hold miss is the one of run top_grt_08, ``re_tdata[401]`` into
 ``u_ingress/back_data[401]``::
 

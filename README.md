@@ -12,36 +12,39 @@ between them.
 ![irc_top routed, twelve tiles and the spine (run top_route_03)](runs/top_route_03.png)
 
 The design is **not signed off**. The tile is: it passed a full `signoff`
-run again on this build machine (run tile_signoff_04, SIGNOFF PASS, the
-same figures as run tile_signoff_03). The RTL, the reference model, the
-testbench and the flow through clock trees, routing, GDS and views exist
-for both levels, and the RTL is frozen at commit `bff9964`, with one change
-since, which arms a tile assertion later for the top's gate-level
-simulation (the specification, section RTL freeze). The last full
-`signoff` run of the top (run top_signoff_03, on the routed top of run
-top_route_03) gave SIGNOFF FAIL: setup, drc, LVS, routing, IR drop and
-the logic checks pass; hold, slew, capacitance, the port skew of one
-register, clock slew on long clock leaves and one scan link failed, and
-the run lacked its record row. Each open miss is a row in
-`signoff/pending`. The repair stage with a second full route (run
-top_route_04) took setup to -295.2 ps, so the flow now works on the
+run again after the build machine was replaced and both levels were
+rebuilt from an empty folder (run tile_signoff_05, SIGNOFF PASS, the same
+figures as runs tile_signoff_03 and tile_signoff_04). The RTL, the
+reference model, the testbench and the flow through clock trees,
+routing, GDS and views exist for both levels, and the RTL is frozen at
+commit `bff9964`, with one change since, which arms a tile assertion
+later for the top's gate-level simulation (the specification, section
+RTL freeze). The last full `signoff` run of the top (run top_signoff_03,
+on the routed top of run top_route_03) gave SIGNOFF FAIL: setup, drc,
+LVS, routing, IR drop and the logic checks pass; hold, slew,
+capacitance, the port skew of one register, clock slew on long clock
+leaves and one scan link failed, and the run lacked its record row. Each
+open miss is a row in `signoff/pending`. The flow now works on those
 causes before routing: the clock-tree stage splits the long clock
 leaves, moves the LLR port register and delays the tiles' clock pins to
 the spine's registers, the scan stitching keeps each synchronizer's
 stages together, and the repairs at global route work to hold and slew
-margins (runs top_cts_04, top_grt_08). The top built so reached global
-route with setup +1.3 ps and hold -25.3 ps on one input port; its
-detailed route (run top_route_05) was running when this README was
-written, so none of its figures are below. What follows says which
-figures come from which run.
+margins (runs top_cts_04, top_grt_08). The rebuilt top repeats run
+top_grt_08 at global route (run top_grt_09: setup +1.3 ps, hold -25.3 ps
+on one input port). Its detailed route (run top_route_06) was still
+running when this README was written, with 249 router violations after
+its 15th pass, nearly all in a 40 x 20 um window at the spine's centre
+that holds 1,241 hold buffers, so none of its figures are below. What
+follows says which figures come from which run.
 
 ## Targets and results
 
 Figures come from the runs named. The tile's come from runs
-tile_signoff_03 and tile_signoff_04 (`signoff run signoff/irc_tile.toml
---record`), which gave the same figures on the tiles of runs tile_route_04
-and tile_route_05, built on the flow of commit `0c33115` (run
-tile_route_05 at commit `91f59d3`, whose tile stages are the same) and
+tile_signoff_03 to tile_signoff_05 (`signoff run signoff/irc_tile.toml
+--record`), which gave the same figures on the tiles of runs tile_route_04,
+tile_route_05 and top_grt_09's rebuild, built on the flow of commit
+`0c33115` (the rebuilds at commits `91f59d3` and `781c8c6`, whose tile
+stages are the same) and
 streamed to GDS with the writer of commit `8d52ec0`, which also reads the
 SLVT layouts. The routed top's come from runs top_route_03 and top_signoff_03
 (the full sign-off run; run top_signoff_02 on the same database lacked
@@ -55,7 +58,7 @@ The RTL is that of commit `bff9964` and the bench that of commit
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | runs tile_signoff_03, tile_signoff_04 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | runs tile_signoff_03 to tile_signoff_05 |
 | compute clock at SS, top | 1.0 GHz | met: setup passes in both modes at every corner (sign-off); -76.1 ps on the extracted wires before the Vt swaps; -32.3 ps in flat timing on a factor-broadcast path into tile 6 | runs top_signoff_03, top_route_03 |
 | hold at FF | no violation | tile +2.8 ps routed (sign-off); top -37.6 ps at FF, 157 endpoints, and -9.1 ps at SS (sign-off), tile token outputs into the merge's column registers; -45.2 ps on the same path in flat timing | runs tile_signoff_03, top_signoff_03 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
@@ -67,7 +70,7 @@ The RTL is that of commit `bff9964` and the bench that of commit
 | SLVT share | at most 25% of cells | tile 0%, top 0.61%, 0.05% of all placed cells | `make signoff-own-layout` on the final databases of runs tile_route_04 and top_route_03 |
 | placed cells | about 402,000 | 890,849: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | runs tile_signoff_03, tile_signoff_04 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | runs tile_signoff_03 to tile_signoff_05 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc, LVS, routing, setup, IR drop, power, gatesim (20 of 20), rtl, equiv, coverage and mutants among 25 checks that pass; open slack (hold), electrical (slew on 486 pins at SS, capacitance on one pin), clocks (port skew of one register, clock slew on 208 pins at TT) and crossings (one scan link from a synchronizer's first stage); record failed (run made without `--record`) | run top_signoff_03 |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 271 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_03, top_signoff_03; `make signoff-own-ir` |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
@@ -132,11 +135,18 @@ Open:
   spine's own registers spread over 161 ps; the 100 ps target is not
   reached by any measured run.
 - Top routing. Run top_route_05 (detailed route of run top_grt_08) was
-  running when this README was written, with 1,072 router violations left
-  after its 9th pass (47,694 after the first), slower to converge than
-  run top_route_03 (102 after the 6th), which carried about 4,000 fewer
-  repair and hold cells; the Vt-swap and final stages and a full
-  `signoff run --record` of the top follow it.
+  stopped with the build machine during its 10th pass. Run top_route_06
+  routes the same database again on fourteen threads and repeats its
+  counts (249 router violations after the 15th pass; run top_route_03:
+  3). Nearly all of them lie in a 40 x 20 um window at the spine's centre
+  by the merge, at 66% cell area, where 1,241 of its 3,729 cells are hold
+  buffers from the 50 ps hold uncertainty that the repairs before routing
+  put on the registers fed by the tiles. Every one of the top's 10,496
+  hold buffers is a BUFx2, although the flow frees the HB delay cells for
+  hold repair. The Vt-swap stage, the final stage and a full `signoff
+  run --record` of the top follow the route. The Vt-swap stage now also
+  gives the data cells of paths under 5 ps of hold slack their RVT twins
+  where setup allows (a gain of a few ps a path).
 - Earlier top runs: the first routed top (runs top_route_01 and
   top_signoff_01) missed setup by 103.3 ps and hold by 172.1 ps and had
   static IR drop of 2.10% (VDD) and 9.80% (VSS) before the grid reached
