@@ -1,5 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
+# the machine's ORFS, unless the environment names another
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all vectors model-check lint bench xcheck ci ci-top-function ci-tile-function ci-flow signoff clean
 

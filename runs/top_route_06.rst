@@ -44,7 +44,16 @@ top_route_03, which repaired them to 10 ps and had about 4,000 fewer
 repair and hold cells, routed clean after 15 passes.
 
 None of the hold buffers is an HB delay cell, although the flow frees
-them for hold repair: every one is BUFx2. Trials of hold repair on the
-global route, with the resizer's buffer pruning on and off, were started
-to see whether the pruning keeps the HB cells out; their results are
-below when they ended.
+them for hold repair: every one is BUFx2. Two trials (not in the flow)
+ran the grt stage's functional hold repair again on its database
+(``grt.odb``, global-route parasitics, the 50 ps uncertainty, 300
+iterations), once as the flow runs it and once after ``set_opt_config
+-disable_buffer_pruning true``::
+
+                      new cells                     worst hold after
+    pruning on        1,884 BUFx2_ASAP7_75t_R       +0.3 ps
+    pruning off       1,429 HB4xp67_ASAP7_75t_L     -10.6 ps (RSZ-0064)
+
+So the resizer's buffer pruning is what keeps the delay cells out. With
+them, the repair used a quarter fewer cells but had not closed within
+the 300 iterations; neither trial was routed.
