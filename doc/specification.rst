@@ -540,8 +540,12 @@ at every register that a tile output reaches through at most two cells,
 and a slew margin of 40% and a capacitance margin of 20% in the repair at
 global route.
 
-After detailed routing a stage (``flow/scripts/top_eco.tcl``) reads the
-routed database's extracted parasitics and repairs setup. The resizer
+Violations that the detailed route leaves are cleared by a stage of
+their own (``flow/scripts/top_route_clean.tcl``). Each signal net that
+the router's last report names loses its wires and is routed again by a
+second detailed route over the kept wiring, and the stage fails if any
+violation remains. The next stage (``flow/scripts/top_eco.tcl``) reads
+that database's extracted parasitics and repairs setup. The resizer
 leaves clock gates as they are, so a gate that misses its gating check
 takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps
 against 72.2 ps at 40 ps of enable and 20 ps of clock slew). Setup is then

@@ -7,8 +7,9 @@ TOP_TILE_VIEWS ?= build/tile/views
 TOP_TILE_GDS ?= build/tile/final/irc_tile.gds
 # The repair stage after detailed routing routes the whole top again, which
 # took two and a half hours and lost setup (run top_route_04), so the Vt
-# swaps read the routed database unless this names the repair stage's.
-TOP_ECO_SOURCE ?= routed
+# swaps read the cleaned routed database unless this names the repair
+# stage's.
+TOP_ECO_SOURCE ?= cleaned
 TOP_SYNTH_RESULT = $(TOP_ORFS)/results/asap7/irc_top/base/1_2_yosys.v
 
 # DFFHQx4 has no scan twin, and SDF* stays out of mapping because the flow
@@ -30,7 +31,7 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ECO_S
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-repair top-eco top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-route-clean top-repair top-eco top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -40,6 +41,7 @@ top-balance: $(TOP_BUILD)/balanced.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-grt-repair: $(TOP_BUILD)/grt_repaired.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-route-clean: $(TOP_BUILD)/cleaned.odb
 top-repair: $(TOP_BUILD)/repaired.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/irc_top.gds
@@ -117,6 +119,13 @@ $(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 	$(call top_openroad,route)
 
+# nets that the detailed route left with violations, routed again
+$(TOP_BUILD)/cleaned.inputs: $(TOP_BUILD)/routed.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route_clean.tcl)
+
+$(TOP_BUILD)/cleaned.odb: $(TOP_BUILD)/cleaned.inputs
+	$(call top_openroad,route_clean)
+
 # scan order, slew and hold repaired on the extracted wires, the touched
 # nets routed again
 $(TOP_BUILD)/repaired.inputs: $(TOP_BUILD)/routed.odb FORCE
@@ -126,8 +135,8 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
 	$(call top_openroad,repair)
 	$(call top_openroad,repair_route)
 
-# setup repair by Vt swaps on the routed wires' parasitics, on the routed
-# database or, with TOP_ECO_SOURCE=repaired, on the repair stage's
+# setup repair by Vt swaps on the routed wires' parasitics, on the cleaned
+# routed database or, with TOP_ECO_SOURCE=repaired, on the repair stage's
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/$(TOP_ECO_SOURCE).odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/hold_vt.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
 
