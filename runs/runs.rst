@@ -468,7 +468,7 @@ with propagated clocks after it.
      - not read
      - not read
      - not read
-     - 249 router violations after the 15th pass, nearly all in 40 x 20 um at the spine's centre
+     - 2 router violations from the 32nd pass to the 50th, on three merge nets at the spine's centre (249 after the 15th)
      - not read
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder

@@ -19,6 +19,14 @@ The passes repeat run top_route_05's counts on the other thread count::
     violations  1,324   1,072   797     428    359    305    293    249
     run 03      18      18      10      8      3      3      0      -
 
+After the 15th pass the counts went 99, 128, 75, 47, 37, 21, then 20
+for five passes, 8 for five, and 2 from the 32nd pass on, through the
+router's own stubborn-tile and guide-tile passes (50 passes when this
+record was written, 3 h 20 min in). The two left are a short on M2
+between ``u_merge/_00372_`` and ``u_merge/_05887_`` and a spacing
+violation on M3 between VDD and ``u_merge/net12050``, both at x 527 um,
+y 111 um.
+
 The first three passes took about 50 minutes on all fourteen threads.
 From the 8th pass on the router ran on one thread for most of each pass,
 about 10 to 15 minutes each, on the same few hundred violations.
@@ -57,3 +65,37 @@ iterations), once as the flow runs it and once after ``set_opt_config
 So the resizer's buffer pruning is what keeps the delay cells out. With
 them, the repair used a quarter fewer cells but had not closed within
 the 300 iterations; neither trial was routed.
+
+Port budgets in sessions with two corners
+-----------------------------------------
+
+The global route's one hold miss, ``re_tdata[401]`` into
+``u_ingress/back_data[401]`` (-25.3 ps), was timed again on the same
+database and parasitics in two sessions of its own::
+
+    corners loaded     reference latency at FF   register clock   slack
+    ss and ff          710.3 ps                  821.6 ps         -25.3 ps
+    ff alone           746.3 ps                  821.6 ps         +10.6 ps
+
+The SDC times every port from the register nearest the mean clock
+arrival (a reference pin). With both corners loaded, the flow's sessions
+read that pin's latency at FF 36 ps early, so every input path looks 36
+ps shorter of hold than it is, and the repairs pad it. The spine's
+registers at FF arrive at 822.5 ps on the mean and the RE registers at
+819.8 ps, so the RE registers sit at the mean and need no such delay. A
+trace from the 617 data and control inputs finds 2,042 of the top's hold
+buffers behind them. Sign-off times one corner a session and does not
+see the offset. The flow's repairs still run with both corners loaded.
+
+Next
+----
+
+The route ends at its 64th pass. The new clean-up stage
+(``flow/scripts/top_route_clean.tcl``) then takes the wires off the
+three signal nets that the router's last report names and routes them
+again; the Vt-swap and final stages and the top's sign-off follow. For
+the next build, the hold padding at the spine's centre is the first
+cause to remove: the port budgets' 36 ps offset in two-corner sessions,
+the 50 ps uncertainty at the registers fed by the tiles (whose need is
+read from the extracted hold after this route), and the HB delay cells
+that buffer pruning keeps out.

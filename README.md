@@ -31,10 +31,10 @@ the spine's registers, the scan stitching keeps each synchronizer's
 stages together, and the repairs at global route work to hold and slew
 margins (runs top_cts_04, top_grt_08). The rebuilt top repeats run
 top_grt_08 at global route (run top_grt_09: setup +1.3 ps, hold -25.3 ps
-on one input port). Its detailed route (run top_route_06) was still
-running when this README was written, with 249 router violations after
-its 15th pass, nearly all in a 40 x 20 um window at the spine's centre
-that holds 1,241 hold buffers, so none of its figures are below. What
+on one input port, which a session with FF alone reads at +10.6 ps). Its
+detailed route (run top_route_06) was still running when this README was
+written, at 2 router violations after its 50th pass, so none of its
+figures are below. What
 follows says which figures come from which run.
 
 ## Targets and results
@@ -137,16 +137,22 @@ Open:
 - Top routing. Run top_route_05 (detailed route of run top_grt_08) was
   stopped with the build machine during its 10th pass. Run top_route_06
   routes the same database again on fourteen threads and repeats its
-  counts (249 router violations after the 15th pass; run top_route_03:
-  3). Nearly all of them lie in a 40 x 20 um window at the spine's centre
-  by the merge, at 66% cell area, where 1,241 of its 3,729 cells are hold
-  buffers from the 50 ps hold uncertainty that the repairs before routing
-  put on the registers fed by the tiles. Every one of the top's 10,496
-  hold buffers is a BUFx2, although the flow frees the HB delay cells for
-  hold repair. The Vt-swap stage, the final stage and a full `signoff
-  run --record` of the top follow the route. The Vt-swap stage now also
-  gives the data cells of paths under 5 ps of hold slack their RVT twins
-  where setup allows (a gain of a few ps a path).
+  counts; it reached 2 router violations by its 33rd pass and kept them
+  through its 50th, when this README was written. Nearly all of its
+  violations lay in a 40 x 20 um window at the spine's centre by the
+  merge, at 66% cell area, where 1,241 of its 3,729 cells are hold
+  buffers from the 50 ps hold uncertainty that the repairs before
+  routing put on the registers fed by the tiles. Every one of the top's
+  10,496 hold buffers is a BUFx2: the resizer's buffer pruning keeps the
+  freed HB delay cells out. A further 2,042 hold buffers sit behind the
+  input ports, because with both corners loaded the flow's sessions read
+  the port budgets' reference latency at FF 36 ps early (run
+  top_route_06); sign-off, one corner a session, does not. A new stage
+  routes the nets that the detailed route leaves with violations again
+  (`flow/scripts/top_route_clean.tcl`); it has not run yet. The Vt-swap
+  stage, which now also gives the data cells of paths under 5 ps of hold
+  slack their RVT twins where setup allows, the final stage and a full
+  `signoff run --record` of the top follow.
 - Earlier top runs: the first routed top (runs top_route_01 and
   top_signoff_01) missed setup by 103.3 ps and hold by 172.1 ps and had
   static IR drop of 2.10% (VDD) and 9.80% (VSS) before the grid reached
