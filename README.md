@@ -204,8 +204,8 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It took 21 minutes on four cores of this
-build machine at commit `61b02a4`, beside a detailed route of the top,
+top's synthesized netlist. It took 20 minutes on four cores of this
+build machine at commit `4c22832`, beside a detailed route of the top,
 against the 20 aimed at (18 minutes alone at commit `a457a07`).
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
