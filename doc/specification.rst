@@ -540,11 +540,16 @@ at every register that a tile output reaches through at most two cells,
 and a slew margin of 40% and a capacitance margin of 20% in the repair at
 global route.
 
-Violations that the detailed route leaves are cleared by a stage of
-their own (``flow/scripts/top_route_clean.tcl``). Each signal net that
-the router's last report names loses its wires and is routed again by a
-second detailed route over the kept wiring, and the stage fails if any
-violation remains. The next stage (``flow/scripts/top_eco.tcl``) reads
+The top's detailed route stops after its 33rd pass: run top_route_06
+reached 2 violations in its 32nd pass and spent more than two hours of
+later passes without removing them. Violations that the detailed route
+leaves are cleared by a stage of their own
+(``flow/scripts/top_route_clean.tcl``). Each signal net that the
+router's last report names loses its wires and is routed again by a
+second detailed route over the kept wiring. Where violations remain,
+every signal net of the cells within 1 um of them, then within 3 um, is
+routed again the same way, and the stage fails if any violation remains
+after the third round. The next stage (``flow/scripts/top_eco.tcl``) reads
 that database's extracted parasitics and repairs setup. The resizer
 leaves clock gates as they are, so a gate that misses its gating check
 takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps

@@ -28,21 +28,77 @@ proc router_report {block report} {
     return [list $violations $nets]
 }
 
+# bounding boxes of the violations in a report of the router, um
+proc router_boxes {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return $boxes
+}
+
+# signal nets on the cells that lie within grow um of a box
+proc nets_near {block boxes grow} {
+    set dbu [$block getDbUnitsPerMicron]
+    set windows {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend windows [list [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+            [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        set ix0 [$bbox xMin]; set iy0 [$bbox yMin]; set ix1 [$bbox xMax]; set iy1 [$bbox yMax]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {$ix0 <= $wx1 && $ix1 >= $wx0 && $iy0 <= $wy1 && $iy1 >= $wy0} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+                        lappend nets $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    return $nets
+}
+
 # violations that the detailed route left
 # In the crowded centre of the spine the router stopped with a short and a
 # spacing violation that its last thirty passes had not moved (run
-# top_route_06). Each signal net named in its report loses its wires and is
-# routed again in a second detailed route over the kept wiring.
-lassign [router_report $block $build_dir/reports/route_drc.rpt] violations nets
+# top_route_06). The signal nets named in its report lose their wires and
+# are routed again in a second detailed route over the kept wiring. Where
+# violations remain, every signal net of the cells within 1 um, then 3 um,
+# of them is routed again (3, 132 and 577 nets on the last report of run
+# top_route_06); violations after the third round stop the stage.
+set report $build_dir/reports/route_drc.rpt
+lassign [router_report $block $report] violations nets
 puts "router violations left: $violations, on [llength $nets] signal nets"
 if {$violations > 0} {
-    if {[llength $nets] == 0} {
-        error "$violations router violations name no signal net"
-    }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
     foreach {layer adjustment} $routing_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+}
+set round 0
+foreach grow {0 1 3} {
+    if {$violations == 0} {
+        break
+    }
+    incr round
+    if {$grow > 0} {
+        set nets [nets_near $block [router_boxes $report] $grow]
+    }
+    if {[llength $nets] == 0} {
+        error "$violations router violations name no signal net"
+    }
+    puts "round $round: [llength $nets] signal nets routed again"
     global_route -start_incremental
     foreach net $nets {
         puts "routed again: [$net getName]"
@@ -51,12 +107,13 @@ if {$violations > 0} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/route_clean_drc.rpt -verbose 1
-    lassign [router_report $block $build_dir/reports/route_clean_drc.rpt] violations nets
-    puts "router violations after the second route: $violations"
-    if {$violations > 0} {
-        error "$violations router violations remain"
-    }
+    set report $build_dir/reports/route_clean_drc_$round.rpt
+    detailed_route -output_drc $report -verbose 1
+    lassign [router_report $block $report] violations nets
+    puts "router violations after round $round: $violations"
+}
+if {$violations > 0} {
+    error "$violations router violations remain after $round rounds"
 }
 
 write_db $build_dir/cleaned.odb
