@@ -540,7 +540,7 @@ at every register that a tile output reaches through at most two cells,
 and a slew margin of 40% and a capacitance margin of 20% in the repair at
 global route.
 
-The top's detailed route stops after its 33rd pass: run top_route_06
+The top's detailed route stops after its 33rd pass, because run top_route_06
 reached 2 violations in its 32nd pass and spent more than two hours of
 later passes without removing them. Violations that the detailed route
 leaves are cleared by a stage of their own
@@ -549,7 +549,11 @@ router's last report names loses its wires and is routed again by a
 second detailed route over the kept wiring. Where violations remain,
 every signal net of the cells within 1 um of them, then within 3 um, is
 routed again the same way, and the stage fails if any violation remains
-after the third round. The next stage (``flow/scripts/top_eco.tcl``) reads
+after the third round. Each round's route starts with a pass over the
+whole top and stops after its tenth pass. In its first form, without
+that limit, the stage's first round took the 2 violations of run
+top_route_07 to 1 by its 5th pass and kept it through its 35th, when it
+was stopped. The next stage (``flow/scripts/top_eco.tcl``) reads
 that database's extracted parasitics and repairs setup. The resizer
 leaves clock gates as they are, so a gate that misses its gating check
 takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps

@@ -463,13 +463,22 @@ with propagated clocks after it.
      - SIGNOFF PASS, the figures of tile_signoff_04
    * - top_route_06
      - irc_top
-     - detailed route of top_grt_09 (14 threads), running when recorded
+     - detailed route of top_grt_09 (14 threads), stopped with its build session during its 52nd pass
      - not read
      - not read
      - not read
      - not read
-     - 2 router violations from the 32nd pass to the 50th, on three merge nets at the spine's centre (249 after the 15th)
+     - 2 router violations from the 32nd pass to the 51st, on three merge nets at the spine's centre (249 after the 15th)
      - not read
+   * - top_route_07
+     - irc_top
+     - detailed route of top_grt_09 stopped after 33 passes (3 h 52 min), clean-up stage stopped, Vt swaps and final stage on the routed database
+     - +4.1 (both corners, extracted; -63.0 before the swaps)
+     - 0 (-4,277.7 before)
+     - -39.5 (dealer into tile 11's RE inputs)
+     - none
+     - 2 router violations left (1 after the clean-up's 5th pass, not kept)
+     - 116 Vt swaps, 10 gates to LVT, 26 cells slowed for hold; 446 SLVT (0.61%); 248 hold endpoints at FF
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -480,4 +489,5 @@ balancing on the route's parasitics)", "Top global route 7", "Top routing 2
 registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
-route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6".
+route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
+routing 7".

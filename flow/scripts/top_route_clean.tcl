@@ -86,6 +86,10 @@ if {$violations > 0} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+# Each round's route starts with a pass over the whole top (about ten
+# minutes) and stops after its tenth pass, so that a round that cannot
+# remove its last violations hands them to the next, wider one.
+set clean_end_iter 10
 set round 0
 foreach grow {0 1 3} {
     if {$violations == 0} {
@@ -108,7 +112,7 @@ foreach grow {0 1 3} {
     }
     global_route -end_incremental
     set report $build_dir/reports/route_clean_drc_$round.rpt
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -droute_end_iter $clean_end_iter -verbose 1
     lassign [router_report $block $report] violations nets
     puts "router violations after round $round: $violations"
 }
