@@ -479,6 +479,15 @@ with propagated clocks after it.
      - none
      - 2 router violations left (1 after the clean-up's 5th pass, not kept)
      - 116 Vt swaps, 10 gates to LVT, 26 cells slowed for hold; 446 SLVT (0.61%); 248 hold endpoints at FF
+   * - top_signoff_05
+     - irc_top
+     - full sign-off run with --record on run top_route_07's final database: SIGNOFF FAIL
+     - +4.8 (sign-off, SS)
+     - 0
+     - -39.5 (FF, 248 endpoints; TT -23.2; SS met)
+     - none
+     - drc passes (490 of 2,450 windows); routing and LVS fail on the router's short and spacing violation
+     - 23 slew pins at SS; clock slew 7 pins; port skew, capacitance and crossings pass; 274.5 mW; top row recorded
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -490,4 +499,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7".
+routing 7", "Top sign-off 5".

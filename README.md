@@ -13,11 +13,10 @@ between them.
 
 The design is **not signed off**. The tile is (run tile_signoff_05,
 SIGNOFF PASS). The top was routed again (run top_route_07) and went
-through a full `signoff` run (run top_signoff_05), whose drc and last
-checks were still running when this README was written. Setup passes at
-every corner in both modes, and so do IR drop, power, crossings,
-equivalence, the bench on RTL and netlists, coverage, mutants and
-gate-level simulation. Open are hold at FF (248 endpoints, 227 of them
+through a full `signoff` run (run top_signoff_05, SIGNOFF FAIL, 24
+checks passed). Setup passes at every corner in both modes, and so do
+drc, IR drop, power, crossings, port skew, equivalence, the bench on RTL
+and netlists, coverage, mutants and gate-level simulation. Open are hold at FF (248 endpoints, 227 of them
 tile 11's RE inputs, -39.5 ps) and at TT, slew on 23 pins, clock slew on
 7 clock pins at TT, and the two router violations that the detailed
 route left at the spine's centre, a short that fails LVS and routing
@@ -44,8 +43,8 @@ records are in `runs/`.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off) | runs tile_signoff_03 to tile_signoff_05 |
-| compute clock at SS, top | 1.0 GHz | met: setup passes in both modes at every corner (sign-off); +4.1 ps after the Vt swaps on the extracted wires, -63.0 ps before them; flat timing on this database not yet read | runs top_signoff_05, top_route_07 |
-| hold at FF | no violation | tile +2.8 ps routed (sign-off); top -39.5 ps at FF on 248 endpoints and -23.2 ps at TT on 34, SS met (sign-off), worst the dealer's RE registers into tile 11; flat timing on this database not yet read | runs tile_signoff_03, top_signoff_05 |
+| compute clock at SS, top | 1.0 GHz | met: +4.8 ps, setup passes in both modes at every corner (sign-off); -63.0 ps on the extracted wires before the Vt swaps; -37.5 ps in flat timing on the RE input ports, whose budget reference moves 41.6 ps in the flat design | runs top_signoff_05, top_route_07 |
+| hold at FF | no violation | tile +2.8 ps routed (sign-off); top -39.5 ps at FF on 248 endpoints and -23.2 ps at TT on 34, SS met (sign-off), worst the dealer's RE registers into tile 11; -50.5 ps on the same path in flat timing | runs tile_signoff_03, top_signoff_05 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
 | RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; met with setup at sign-off | run top_signoff_05 |
@@ -56,13 +55,13 @@ records are in `runs/`.
 | placed cells | about 402,000 | 895,112: the tile twelve times and the routed top | same |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 26 checks pass, DRC, LVS, routing, gatesim, timing and IR among them; 20.3 mW | runs tile_signoff_03 to tile_signoff_05 |
-| top sign-off | SIGNOFF PASS | still running when this README was written: 21 checks read so far pass; open are slack (hold), electrical (slew), clocks (clock slew on 7 pins), and lvs and routing (the router's short and spacing violation) | run top_signoff_05 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 274 mW (sign-off ir passes); summed not yet run on this top | runs tile_signoff_03, top_signoff_05; `make signoff-own-ir` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, drc (490 sampled windows), setup, IR drop, power, crossings, levels and mutants among them; open are slack (hold), electrical (slew on 23 pins), clocks (clock slew on 7 pins), and lvs and routing (the router's short and spacing violation); record and electrical also failed on two pending rows that no longer matched a miss, since removed | run top_signoff_05 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 274.5 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_03, top_signoff_05; `make signoff-own-ir` |
 | bench | every run passes | 10 of 10, about 20 s | `signoff run --only bench`, both levels |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.1% and 93.9% | `make ci` |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
 | four-state reset check | no unknown control output | passes | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass on the routed tile of run tile_route_04 (7,005 flops); top 32 chains passed on the final top of run top_route_03 (94,741 scan flops), not yet run on that of run top_route_07 | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops); top 32 chains pass (94,741 scan flops), on the final databases of run top_signoff_05 | `make scan-shift` |
 
 ## What is closed and what is open
 
@@ -80,8 +79,14 @@ outline, cell count and summed IR drop (`make signoff-own`); and CI.
 
 Open:
 
-- Top sign-off (run top_signoff_05, every check in one run): still running when this README was written: 21 checks read so far pass; open are slack (hold), electrical (slew), clocks (clock slew on 7 pins), and lvs and routing (the router's short and spacing violation).
-  The misses are listed below and in `signoff/pending`.
+- Top sign-off (run top_signoff_05, every check in one run, with
+  `--record`): SIGNOFF FAIL, with the misses below. The record and
+  electrical checks also failed on two pending rows that no longer
+  matched a miss (the record row and the capacitance row), which are
+  removed. Flat timing (`make signoff-own-flat`) reads hold -50.5 ps on
+  tile 11's RE path and setup -37.5 ps on the RE input ports, where the
+  flat design's budget reference launches the inputs 41.6 ps later than
+  the top's sign-off.
 - Hold. At FF, 248 endpoints miss, by 39.5 ps at worst: 219 `re_data`
   and 8 `re_desc` pins of tile 11, 11 `re_data` pins of tile 1, and 10
   spine registers. The merge's column registers, whose misses set the
@@ -142,8 +147,8 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It took 20 minutes on four cores of this
-build machine at commit `4c22832`, beside a detailed route of the top,
+top's synthesized netlist. It took 22 minutes on four cores of this
+build machine at commit `7c124c3`, beside a detailed route of the top,
 against the 20 aimed at (18 minutes alone at commit `a457a07`).
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
