@@ -144,7 +144,24 @@ replaced the -max one's, and the input setup paths read 33 ps worse at
 SS. That trial is not in the flow, and the count of 2,042 hold buffers
 behind the inputs is not a count of needless ones.
 
-Not run: the clean-up stage's later rounds, a hold repair on the routed
+
+Clean-up stage with rounds of ten passes
+----------------------------------------
+
+After the sign-off run the stage ran again in its present form on the
+same routed database::
+
+    round 1, the 3 named nets      64, 16, 11, 5, 5, then 1 to pass 10
+    round 2, 100 nets within 1 um  1,309, 438, 354, 306, 290, 234, 190, 180, 175, 147, 140
+    round 3                        1,977 nets within 3 um; stopped at its start
+
+Round 1 left one M2 short between ``u_merge/_00372_`` and ``net21485``.
+Ripping up the nets around it in a window at 66% cell area made the
+router's task larger, not smaller, so the stage does not clear this
+hotspot, and it is not a default stage until the spine's centre holds
+fewer cells.
+
+Not run: a hold repair on the routed
 top (the repair stage's reroute of the whole top lost setup in run
 top_route_04), and a comparison of the two parasitic sources on signal
 nets.

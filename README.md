@@ -108,8 +108,9 @@ Open:
   nets that the router's report names, then those of the cells within 1
   um and 3 um. In its first form its first round took the two to one by
   its 5th pass and kept it to its 35th, when it was stopped so that the
-  sign-off run could start; each round now stops after ten passes, which
-  has not run. The final top therefore keeps the short between
+  sign-off run could start. Run again with rounds of ten passes, its
+  second round (100 nets) ended at 140 violations, so it does not clear
+  this hotspot (run top_route_07). The final top therefore keeps the short between
   `u_merge/_00372_` and `u_merge/_05887_` on M2, which fails LVS and
   routing, and a spacing violation between VDD and `u_merge/net12050` on
   M3 (routing).
