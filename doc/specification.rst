@@ -518,11 +518,37 @@ them, and with them timing: repaired to -3.7 ps and then to -14.6 ps, the
 top read -40.5 ps and -52.4 ps after the next full route (run top_grt_07).
 The global-route stage therefore repairs once on its first route and routes
 again in full, since the scan links' delay cells are made by odb and the
-router's incremental mode cannot follow them. A last stage repairs setup
-and hold once more inside the incremental mode, with every new cell made
-by the resizer, so that only the touched nets are routed again and the
-clock keeps its routes. The skew across the hierarchy is measured on
+router's incremental mode cannot follow them. A further stage repairs
+setup and hold once more inside the incremental mode, with every new cell
+made by the resizer, so that only the touched nets are routed again and
+the clock keeps its routes. The skew across the hierarchy is measured on
 the flat design by the project's own script.
+
+The repair at placement buffers ``scan_en`` for slew alone, as a chain of
+about a hundred strong buffers along the spine, which reached
+``u_tile[11]/scan_en`` 633.6 ps too late in shift mode (run top_grt_10).
+Setup repair in shift mode stopped the global router inside the
+incremental mode (GRT-0229), so two more stages precede the detailed
+route. The first (``flow/scripts/top_grt_full.tcl``) repairs setup in
+shift mode and slew with ``scan_en`` freed, delays the clock gates whose
+enable misses setup, legalizes and routes the top in full. The second
+(``flow/scripts/top_grt_final.tcl``) repairs slew, setup, and hold in both
+modes inside the incremental mode, legalizes, and then repairs slew once
+more, because legalizing the hold cells in the inverter's crowded windows
+moved a few cells by up to 50 um and the wires so made cost 188 ps of
+setup (run top_route_08). A second setup repair at that point stopped the
+router (GRT-0228).
+
+A clock gate's clock pin is reached ahead of its registers by the gated
+tree below it, so a late enable misses the gating check while the
+registers have slack. Clone 4 of the merge's skid gate stands by the
+``llr_tready`` pin, was clocked 337 ps before the registers' mean arrival,
+from which the port's budget counts, and missed by 109.9 ps (run
+top_grt_10). Each gate whose enable misses setup gets a chain of BUFx24
+stages (about 27 ps each at SS) ahead of its clock pin, enough for its
+enable and 10 ps more, as far as its registers' launch slack allows less
+10 ps. The hold misses that the later clock makes at those registers are
+repaired in the incremental round.
 
 The tree builder does not hold its cluster diameter on the registers'
 leaves, which spanned up to 297 um of the spine and gave the far registers

@@ -31,7 +31,7 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ECO_S
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-route top-route-clean top-repair top-eco top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-grt-full top-grt-final top-route top-route-clean top-repair top-eco top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -40,6 +40,8 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-balance: $(TOP_BUILD)/balanced.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-grt-repair: $(TOP_BUILD)/grt_repaired.odb
+top-grt-full: $(TOP_BUILD)/grt_full.odb
+top-grt-final: $(TOP_BUILD)/grt_final.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-route-clean: $(TOP_BUILD)/cleaned.odb
 top-repair: $(TOP_BUILD)/repaired.odb
@@ -112,8 +114,23 @@ $(TOP_BUILD)/grt_repaired.inputs: $(TOP_BUILD)/grt.odb FORCE
 $(TOP_BUILD)/grt_repaired.odb: $(TOP_BUILD)/grt_repaired.inputs
 	$(call top_openroad,grt_repair)
 
+# scan_en in shift mode, slew and late clock-gate enables repaired, then a
+# full route
+$(TOP_BUILD)/grt_full.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/shift_timing.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl flow/scripts/top_grt_full.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/grt_full.odb: $(TOP_BUILD)/grt_full.inputs
+	$(call top_openroad,grt_full)
+
+# setup and hold on the full route, routed incrementally
+$(TOP_BUILD)/grt_final.inputs: $(TOP_BUILD)/grt_full.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/hold_margin.tcl flow/scripts/shift_timing.tcl flow/scripts/top_grt_final.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/grt_final.odb: $(TOP_BUILD)/grt_final.inputs
+	$(call top_openroad,grt_final)
+
 # detailed route and fill
-$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
+$(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_final.odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route.tcl)
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs

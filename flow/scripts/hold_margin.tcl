@@ -60,3 +60,20 @@ proc raise_tile_capture_hold_margin {block tile_master uncertainty depth} {
     }
     puts "hold uncertainty $uncertainty ps at [llength $clock_pins] registers fed by the tiles"
 }
+
+# hold margin at the tiles' inputs
+# A tile checks its inputs at its clock pin, so the pin's hold uncertainty
+# is raised to the given total, ps.
+proc raise_tile_input_hold_margin {tile_master uncertainty} {
+    set tile_clock_pins 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *]] {
+        if {[get_property $pin lib_pin_name] eq "core_clk"} {
+            set_clock_uncertainty -hold $uncertainty $pin
+            incr tile_clock_pins
+        }
+    }
+    if {$tile_clock_pins == 0} {
+        error "no tile clock pin found"
+    }
+    puts "hold uncertainty $uncertainty ps at $tile_clock_pins tile clock pins"
+}

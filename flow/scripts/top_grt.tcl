@@ -71,16 +71,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells $fast_vt_cells]
 report_fast_vt_share [ord::get_db_block] $fast_vt_cells
-# setup in shift mode
-# The repair at placement buffers scan_en for slew alone, as a chain of
-# about a hundred strong buffers along the spine, 6.2 ns at SS, which
-# missed setup in shift mode by 633.6 ps at u_tile[11]/scan_en (run
-# top_grt_10); a setup repair in shift mode rebuilt it in a trial. In the
-# incremental round after this route the same repair stopped the router
-# (GRT-0229), so it runs here, ahead of the second full route.
-time_shift_mode
-repair_timing -setup -setup_margin $setup_margin -verbose
-time_functional_mode
 # scan links, then hold in functional mode and in shift mode, as in the
 # clock-tree stage. The scan links go first, in functional mode, where SI's
 # hold check is timed too.
@@ -94,10 +84,6 @@ repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iteratio
 time_shift_mode
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose
 time_functional_mode
-# slew after the hold cells, scan_en freed as above
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement $max_displacement
 global_connect
 global_route -congestion_iterations 50 -verbose \

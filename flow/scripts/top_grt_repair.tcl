@@ -48,20 +48,9 @@ report_worst_slack -min -digits 1
 # Between the global route's estimate and the extracted wires, hold at FF
 # on the dealer's RE data into tile 11 moved from +13.2 to -39.5 ps: the
 # dealer's gated branch arrived 49 ps earlier, the tile's clock pin as
-# estimated (run top_route_07). A tile checks its inputs at its clock pin,
-# whose hold uncertainty is raised to this total, ps, as at the registers
-# fed by the tiles.
-set tile_input_hold_uncertainty 50
-set tile_clock_pins 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *]] {
-    if {[get_property $pin lib_pin_name] eq "core_clk"} {
-        set_clock_uncertainty -hold $tile_input_hold_uncertainty $pin
-        incr tile_clock_pins
-    }
-}
-if {$tile_clock_pins == 0} {
-    error "no tile clock pin found"
-}
+# estimated (run top_route_07). The margin is that of the registers fed by
+# the tiles.
+raise_tile_input_hold_margin $tile_master $tile_capture_hold_uncertainty
 report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_iterations $hold_max_iterations -verbose

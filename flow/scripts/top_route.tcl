@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 
 set_thread_count $route_threads
-read_db $build_dir/grt_repaired.odb
+read_db $build_dir/grt_final.odb
 if {![grt::have_routes]} {
-    error "grt_repaired.odb holds no global routes"
+    error "grt_final.odb holds no global routes"
 }
 
 # detailed route
