@@ -524,6 +524,15 @@ with propagated clocks after it.
      - none
      - not run
      - 74,820 cells, 271 SLVT (0.36%); shift mode: ``scan_en`` chain 6.2 ns at SS, -633.6 ps at ``u_tile[11]/scan_en``
+   * - top_route_08
+     - irc_top
+     - two stages after top_grt_10's last repair round (shift-mode ``scan_en`` repair, clock-gate enable delays, full route, incremental round), then detailed route (passes 0 to 27 read)
+     - -16.3 (global route)
+     - -102.7
+     - -35.3 (two RE ports)
+     - none
+     - 27 (router, after pass 27)
+     - 76,229 cells, 369 SLVT (0.48%); shift mode -36.5 at ``u_tile[11]/scan_en``
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -535,4 +544,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8".

@@ -19,18 +19,18 @@ TURNAROUND), and the shift mode now times `scan_en` at both levels. The
 tile, whose RTL did not change, was rebuilt and run through sign-off
 again (run tile_signoff_06): SIGNOFF OPEN, every check passing but the
 size check, which the present limits set at 1.5 times the planned
-24,000 cells. The repaired top has been laid out through the last
-repair round before the detailed route (run top_grt_10), and is neither
-routed nor signed off: its global route misses setup by 124.8 ps in the
-merge's output path, which `llr_tready` steers, and its `scan_en` tree
-misses setup in shift mode, so the detailed route was not started. The top's routed figures below therefore come
-from the RTL before the repairs: run top_route_07 and its full sign-off
-run top_signoff_05 (SIGNOFF FAIL, 24 checks passed), where setup, drc,
-IR drop, power, crossings, port skew, equivalence, the bench on RTL and
-netlists, coverage, mutants and gate-level simulation passed, and hold at
-FF and TT, slew on 23 pins, clock slew on 7 pins and the detailed
-route's two violations at the spine's centre were open. Each miss is a
-row in `signoff/pending`.
+24,000 cells. The repaired top has been laid out through two new stages
+before the detailed route, which repair `scan_en` in shift mode and the
+merge's `llr_tready`-steered clock-gate enables, and then routed in
+detail (run top_route_08, 27 router violations after its 27th pass, the route still running when these figures were taken). Its clean-up, Vt-swap and final
+stages and its sign-off run have not been run. The top's sign-off
+figures below therefore come from the RTL before the repairs: run
+top_route_07 and its full sign-off run top_signoff_05 (SIGNOFF FAIL, 24
+checks passed), where setup, drc, IR drop, power, crossings, port skew,
+equivalence, the bench on RTL and netlists, coverage, mutants and
+gate-level simulation passed, and hold at FF and TT, slew on 23 pins,
+clock slew on 7 pins and the detailed route's two violations at the
+spine's centre were open. Each miss is a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -87,17 +87,23 @@ outline, cell count and summed IR drop (`make signoff-own`); and CI.
 
 Open:
 
-- The repaired top: laid out through the last repair round before the
-  detailed route (run top_grt_10), not routed, not signed off. On the
-  global route's parasitics setup misses by 124.8 ps (TNS -340.9 ps) on
-  `u_merge/llr_tdata[116]` and the enables of the skid register's clock
-  gate, whose clone 4 stands beside the `llr_tready` pin with its clock
-  337 ps ahead of the registers' mean; hold is -4.0 ps, and no tile input
-  reads under 10 ps of hold slack. The global-route stage now also repairs
-  setup in shift mode and slew after its hold cells; it has not run in
-  that form. The detailed route takes about four hours on fourteen
-  threads, and the clean-up, Vt-swap and final stages and a full
-  sign-off run follow.
+- The repaired top (run top_route_08): two stages after the last repair
+  round repair setup in shift mode, which rebuilt the `scan_en` chain
+  (-623.4 ps at `u_tile[11]/scan_en` before), slew with `scan_en` freed,
+  and the six clock gates of the merge whose enables missed setup, each
+  of which takes delay stages ahead of its clock pin (clone 4 of the skid
+  gate: -107.1 ps before, five stages). After a full route and an
+  incremental round, the database that the detailed route reads has
+  setup -16.3 ps (TNS -102.7 ps), hold -35.3 ps at FF on two RE ports,
+  slew up to 695 ps on three RE port registers' D pins, and shift-mode
+  setup -36.5 ps at `u_tile[11]/scan_en`, all on the global route's
+  parasitics. The RE ports' misses follow the hold cells'
+  legalization in the ingress, where the cells crowd. The RE inputs
+  carry a median of six buffers each for hold at FF, where the capture
+  clock, late by the 5% derate, reaches the port registers up to 113 ps
+  after the ports' reference register, early by 5%. The detailed route
+  took the violations from 47,787 after its first pass to 27 after its
+  27th.
 - Top sign-off of the top before the repairs (run top_signoff_05, every check in one run, with
   `--record`): SIGNOFF FAIL, with the misses below. The record and
   electrical checks also failed on two pending rows that no longer
@@ -166,12 +172,9 @@ Open:
   fabric reset is dropped, which clears the data phase's power-up state
   when `ahb_hready` is tied to `ahb_hreadyout` (the interface manual,
   section AHB-Lite); no test reaches the dropped transfer.
-- `scan_en` in the top's shift mode has not been through a sign-off run.
-  On the global route of run top_grt_10, slew repair at placement had
-  made its tree a chain of about a hundred buffers, 6.2 ns at SS, and
-  `u_tile[11]/scan_en` missed setup by 633.6 ps; a setup repair in shift
-  mode took it to +6.3 ps in a trial, and is now part of the
-  global-route stage. Its hold passes there (+27.7 ps).
+- `scan_en` in the top's shift mode has not been through a sign-off run
+  (-36.5 ps at `u_tile[11]/scan_en` on the global route of run
+  top_route_08, against -623.4 ps before the new stages).
 
 ## Building and testing
 
@@ -183,9 +186,10 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It took 29 minutes on four cores of this
-build machine at commit `fd5d5aa`, beside a global route of the top,
-against the 20 aimed at (18 minutes alone at commit `a457a07`).
+top's synthesized netlist. It took 21 minutes on four cores of this
+build machine at commit `c56c462`, beside the later passes of the top's
+detailed route, against the 20 aimed at (18 minutes alone at commit
+`a457a07`).
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
 `xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
