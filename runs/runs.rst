@@ -526,12 +526,12 @@ with propagated clocks after it.
      - 74,820 cells, 271 SLVT (0.36%); shift mode: ``scan_en`` chain 6.2 ns at SS, -633.6 ps at ``u_tile[11]/scan_en``
    * - top_route_08
      - irc_top
-     - two stages after top_grt_10's last repair round (shift-mode ``scan_en`` repair, clock-gate enable delays, full route, incremental round), then detailed route (passes 0 to 27 read)
+     - two stages after top_grt_10's last repair round (shift-mode ``scan_en`` repair, clock-gate enable delays, full route, incremental round), then detailed route (33 passes)
      - -16.3 (global route)
      - -102.7
      - -35.3 (two RE ports)
      - none
-     - 27 (router, after pass 27)
+     - 19 (router, after pass 33)
      - 76,229 cells, 369 SLVT (0.48%); shift mode -36.5 at ``u_tile[11]/scan_en``
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder

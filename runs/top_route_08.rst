@@ -83,11 +83,19 @@ Detailed route
 --------------
 
 The detailed route of ``grt_final.odb`` started at 05:14 on fourteen
-threads and stops after its 33rd pass. Its violations by pass, read from
-the log at 08:58 (passes 0 to 27)::
+threads and stopped after its 33rd pass, 15,371 s later (25.3 GB at the
+peak). Its violations by pass::
 
     47787 17337 14832 4152 2975 2450 2255 1984 1644 1393 1075 591 344 207
-    123 81 54 54 43 42 37 36 32 32 32 32 30 27
+    123 81 54 54 43 42 37 36 32 32 32 32 30 27 39 19 19 19 19 19
+
+The 19 left (10 shorts, 5 metal spacing, 4 recheck) all lie between x 338
+and 355 um and y 132 and 139 um, in the inverter beside the ingress, the
+window that reached 90% cell area at global route in run top_grt_10. Two
+of the shorts::
+
+    srcs: net:head_data\[38\] net:u_ingress/back_data\[28\]
+    srcs: net:re_data\[594\] net:VSS
 
 Run top_route_07 had 47,694 after pass 0 and 2 after pass 33 on the RTL
 before the repairs.
@@ -111,5 +119,6 @@ The flow keeps its plain legalization.
 Not run here
 ------------
 
-The clean-up, Vt-swap and final stages and a sign-off run of this
+The clean-up, Vt-swap and final stages and a sign-off run of the routed
+database (``routed.odb``). The picture ``top_route_08.png`` is of that
 database.

@@ -9,7 +9,7 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top routed, twelve tiles and the spine (run top_route_07)](runs/top_route_07.png)
+![irc_top routed, twelve tiles and the spine, repaired RTL (run top_route_08)](runs/top_route_08.png)
 
 The design is **not signed off**. The spine's RTL was repaired at commit
 `939a8ed` for six bench cases that failed on the frozen RTL (empty data
@@ -22,7 +22,9 @@ size check, which the present limits set at 1.5 times the planned
 24,000 cells. The repaired top has been laid out through two new stages
 before the detailed route, which repair `scan_en` in shift mode and the
 merge's `llr_tready`-steered clock-gate enables, and then routed in
-detail (run top_route_08, 27 router violations after its 27th pass, the route still running when these figures were taken). Its clean-up, Vt-swap and final
+detail (run top_route_08), which ended after its 33rd pass with 19
+violations in one window of about 17 x 6 um in the inverter, beside the
+ingress. Its clean-up, Vt-swap and final
 stages and its sign-off run have not been run. The top's sign-off
 figures below therefore come from the RTL before the repairs: run
 top_route_07 and its full sign-off run top_signoff_05 (SIGNOFF FAIL, 24
@@ -102,8 +104,10 @@ Open:
   carry a median of six buffers each for hold at FF, where the capture
   clock, late by the 5% derate, reaches the port registers up to 113 ps
   after the ports' reference register, early by 5%. The detailed route
-  took the violations from 47,787 after its first pass to 27 after its
-  27th.
+  (4 h 16 min) took the violations from 47,787 after its first pass to
+  19 after its 33rd (10 shorts, 5 spacing, 4 recheck), all between x 338
+  and 355 um and y 132 and 139 um, where the inverter's cells cover up to
+  90% of a 10 um window; the clean-up stage has not run on them.
 - Top sign-off of the top before the repairs (run top_signoff_05, every check in one run, with
   `--record`): SIGNOFF FAIL, with the misses below. The record and
   electrical checks also failed on two pending rows that no longer
