@@ -126,7 +126,9 @@ For every bundle k of a slot the stream carries a pilot segment P(k) and a data
 segment D(k), in the order P(0), P(1), D(0), P(2), D(1), ..., P(K-1), D(K-2),
 D(K-1). Every segment ends with ``re_tlast``. A data segment may hold no
 valid RE, as a beat of bubbles with ``re_tlast``, and still counts as the
-data segment that the order puts there. All valid REs of a segment carry
+data segment that the order puts there. A beat of bubbles with ``re_tlast``
+that ends no segment is such a data segment; behind D(K-1) it is one whose
+pilot segment is not in the slot. All valid REs of a segment carry
 the same pilot bit and bundle parity. A pilot segment holds 1 to 64 valid
 pilots. A slot holds up to 255 bundles. The grid memory starts D(k) at least
 400 cycles after the last beat of P(k) is accepted.
