@@ -261,20 +261,13 @@ read-only field is ignored.
 The address phase is sampled in every cycle with ``ahb_hready`` high, reset or
 not. A data phase that is pending while the fabric's internal reset is asserted
 is held with ``ahb_hreadyout`` low through the first cycle after the reset
-releases, so a transfer that starts in the first cycle after
-``fabric_rst_n`` rises is served once the reset has released. A data phase
+releases and then takes effect, whatever the state of the core, so a
+transfer that starts in the first cycle after ``fabric_rst_n`` rises is
+served once the reset has released. A data phase
 that ends at the edge at which the internal reset asserts completes with no
 wait state: a read returns the value before the reset, and a write is
 overridden by the reset. Otherwise every transfer completes with no wait
 state.
-
-While the core lacks its configuration, as at power-up or while both domains
-are in reset, a data phase that has waited in the fabric reset for more than
-one edge is dropped. ``ahb_hreadyout`` then stays low until the internal
-reset releases, and the transfer completes without effect. A transfer whose
-address phase is sampled at the last edge before the release, or at the
-releasing edge, is served. This clears the power-up state of the data phase
-when ``ahb_hready`` is tied to ``ahb_hreadyout``.
 
 .. list-table::
    :header-rows: 1

@@ -53,16 +53,11 @@ module irc_ahb_regs #(
 
     // address phase
     // Sampled in every cycle with hready high, in reset too, so that a
-    // transfer started while the internal reset is still asserted is held
-    // and served after it. While the core lacks its configuration, as after
-    // power-up, a data phase that has waited in reset for a whole cycle is
-    // cleared, because with ahb_hready tied to ahb_hreadyout the power-up
-    // state of the register would hold itself. A transfer sampled at the
-    // last edge before the release or at the releasing edge is still served.
+    // transfer started while the internal reset is asserted is held and
+    // served after it.
     logic       data_phase;
     logic       data_write;
     logic [9:0] data_address;
-    logic       phase_fresh;
     logic       phase_next;
     logic       write_next;
     logic [9:0] address_next;
@@ -72,12 +67,7 @@ module irc_ahb_regs #(
     assign address_next = ahb_hready ? ahb_haddr[11:2] : data_address;
 
     always_ff @(posedge fabric_clk) begin
-        if (!fabric_rst_n && !core_holds_config && !ahb_hready && !phase_fresh) begin
-            data_phase <= 1'b0;
-        end else begin
-            data_phase <= phase_next;
-        end
-        phase_fresh <= ahb_hready;
+        data_phase <= phase_next;
         data_write <= write_next;
         data_address <= address_next;
     end
@@ -86,12 +76,10 @@ module irc_ahb_regs #(
     // A data phase waits from the edge at which the internal reset asserts,
     // so the synchronized reset gates the output itself. The register keeps
     // the wait through the first cycle after the release, when the register
-    // file has left reset. While the core lacks its configuration, the
-    // output stays low until the release, so that a data phase cleared in
-    // reset does not complete there.
+    // file has left reset.
     logic ready_q;
 
-    assign ahb_hreadyout = ready_q && (fabric_rst_n || (core_holds_config && !data_phase));
+    assign ahb_hreadyout = ready_q && (fabric_rst_n || !data_phase);
 
     always_ff @(posedge fabric_clk) begin
         ready_q <= fabric_rst_n || !data_phase || ahb_hreadyout;
