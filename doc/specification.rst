@@ -38,12 +38,17 @@ Changes after the freeze:
   cycle long in one of the random starts. No logic changes, and the
   netlists of both levels stay as they are.
 * At commit ``939a8ed`` the spine's ingress, dealer, bundle sequencer and
-  AHB-Lite slave change for six bench cases that failed on the frozen RTL:
+  AHB-Lite slave change for five bench cases that failed on the frozen RTL:
   a data segment without a valid RE, 63 bubble-only beats before a
-  segment's end, AHB-Lite transfers at the edges of the fabric reset, the
-  data phase's power-up state with ``ahb_hready`` tied to
-  ``ahb_hreadyout``, SEG_ERR after a core reset, and TURNAROUND read
-  between the updates of its two fields. The tile's RTL does not change.
+  segment's end, AHB-Lite transfers at the edges of the fabric reset,
+  SEG_ERR after a core reset, and TURNAROUND read between the updates of
+  its two fields. The tile's RTL does not change.
+* The AHB-Lite slave then keeps every data phase that waits in the fabric
+  reset until the release and performs it, whatever the state of the core,
+  for three bench cases in which such a transfer was lost or completed
+  inside the reset. This is the layout base's only difference from the
+  current RTL, and the routed top takes it through the patch stage
+  (section Clocking).
 
 Data flow
 ---------
@@ -590,9 +595,29 @@ constant net alone.
 
 The top's detailed route stops after its 33rd pass, because run top_route_06
 reached 2 violations in its 32nd pass and spent more than two hours of
-later passes without removing them. Violations that the detailed route
-leaves are cleared by a stage of their own
-(``flow/scripts/top_route_clean.tcl``). Each signal net that the
+later passes without removing them.
+
+The stages up to the detailed route are built from the layout base: the
+RTL that ``flow/top/layout_base.patch`` makes of the current sources,
+synthesized alone (``build/top/synth_base.v``). The patch stage
+(``flow/scripts/top_patch.tcl``) then brings the routed top to the
+current RTL, whose netlist ``build/top/synth.v`` is the one that sign-off
+compares. ``flow/scripts/netlist_patch.py`` simulates both netlists of each
+listed module on the same random values of their registers, inputs and
+outputs (65,536 values each) and takes the new netlist's cone of every
+register input and output whose values differ. A signal of that cone that
+the base already carries is taken from the database where the old cone
+read it, so that its hold cells stay, and only the rest becomes new cells.
+A register that the new netlist drops leaves its scan chain, whose link
+takes the register's own scan input. Cells left without loads are removed,
+the new cells are legalized with every other cell locked, and the touched
+nets are routed again over the kept wiring by a detailed route of ten
+passes. Modules that are not listed must be the same in both netlists, and
+a register that only the new netlist holds stops the stage. With an empty
+patch file the two netlists are the same and the stage changes nothing.
+
+Violations that the patch stage's route leaves are cleared by a stage of
+their own (``flow/scripts/top_route_clean.tcl``). Each signal net that the
 router's last report names loses its wires and is routed again by a
 second detailed route over the kept wiring. Where violations remain,
 every signal net of the cells within 1 um of them, then within 3 um, is

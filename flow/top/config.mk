@@ -8,7 +8,9 @@ export DESIGN_NICKNAME = irc_top
 
 # irc_tile is a black box, but the front end still resolves the units that it
 # instantiates, so the tile's sources are read as well.
-export VERILOG_FILES = $(addprefix $(project)/, $(sort $(TOP_RTL) $(TILE_RTL)))
+# RTL_ROOT names another copy of the sources, such as the layout base
+RTL_ROOT ?= $(project)
+export VERILOG_FILES = $(addprefix $(RTL_ROOT)/, $(sort $(TOP_RTL) $(TILE_RTL)))
 export SDC_FILE = $(project)/constraints/irc_top.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = irc_tile
