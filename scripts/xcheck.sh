@@ -64,10 +64,11 @@ head -n 40 "$build_dir/compile.log"
 [ -f "$build_dir/xcheck.vvp" ] || fail "no simulation image"
 echo "xcheck: compiled in $((SECONDS - start)) s"
 
-# simulate, with ahb_hready high outside the slave's data phases as an
-# interconnect drives it, then tied to ahb_hreadyout
-failures=()
-for mode in interconnect tied; do
+# simulate with ahb_hready high outside the slave's data phases, as an
+# interconnect drives it, and then tied to ahb_hreadyout. Each form prints
+# its own result line.
+failed=0
+for mode in driven tied; do
     log=$build_dir/run_$mode.log
     plusargs=()
     [ $mode = tied ] && plusargs=(+hready_tied)
@@ -76,17 +77,21 @@ for mode in interconnect tied; do
     status=$?
     echo "xcheck: simulated with ahb_hready $mode in $((SECONDS - start)) s"
     cat "$log"
+    failure=
     if [ $status -eq 124 ]; then
-        failures+=("vvp time-out with ahb_hready $mode")
+        failure="vvp time-out"
     elif [ $status -ne 0 ]; then
-        failures+=("vvp exit status $status with ahb_hready $mode")
+        failure="vvp exit status $status"
     elif grep -q "^FAIL" "$log"; then
-        failures+=("unknown output or bench error with ahb_hready $mode, see $log")
+        failure="unknown output or bench error, see $log"
     elif ! grep -q "^XCHECK PASS" "$log"; then
-        failures+=("no result line with ahb_hready $mode")
+        failure="no result line in $log"
+    fi
+    if [ -n "$failure" ]; then
+        echo "FAIL xcheck: ahb_hready $mode: $failure"
+        failed=1
+    else
+        echo "PASS xcheck: ahb_hready $mode"
     fi
 done
-for failure in "${failures[@]}"; do
-    echo "FAIL xcheck: $failure"
-done
-[ ${#failures[@]} -eq 0 ]
+exit $failed
