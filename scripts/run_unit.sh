@@ -29,6 +29,10 @@ all_tests=(
     "irc_llr_queue_test irc_llr_queue cpp"
     "irc_rsqrt_test irc_rsqrt cpp"
     "ahb_regs_test ahb_regs_test sv"
+    "ahb_regs_test/both_resets_driven ahb_regs_test sv"
+    "ahb_regs_test/both_resets_tied ahb_regs_test sv"
+    "ahb_regs_test/short_core_reset ahb_regs_test sv"
+    "ahb_regs_test/short_core_reset_slow_fabric ahb_regs_test sv"
 )
 
 # success line printed by each test
@@ -40,7 +44,7 @@ pass_line() {
             echo '^PASS$' ;;
         irc_rsqrt_test | irc_chol_inv_test | irc_cov_reduce_test/*)
             echo '^PASS: ' ;;
-        ahb_regs_test)
+        ahb_regs_test | ahb_regs_test/*)
             echo '^ahb_regs_test PASS$' ;;
         *)
             return 1 ;;
@@ -88,10 +92,17 @@ build_reduce() {
         -LDFLAGS "$shared/Vinverter__ALL.a $dir/broadcast/Vbroadcast__ALL.a $modellib -lm"
 }
 
+# a name with a slash is a named test of the bench before the slash
 build_sv() {
-    local name=$1 dir=$3
+    local bench=${1%%/*} dir=$3
     verilator --binary --timing --timescale 1ns/1ps "${vflags[@]}" \
-        --top-module "$name" -Mdir "$dir/obj" -o "$dir/test" "$root/tb/unit/$name.sv"
+        --top-module "$bench" -Mdir "$dir/obj" -o "$dir/test" "$root/tb/unit/$bench.sv"
+}
+
+run_arguments() {
+    case $2 in
+        sv) [ "$1" != "${1#*/}" ] && echo "+test=${1#*/}" ;;
+    esac
 }
 
 seconds() {
@@ -114,7 +125,7 @@ unit_test() {
         note="build failed, see ${dir#"$root"/}/build.log"
     else
         start=$EPOCHREALTIME
-        (cd "$dir" && timeout "$limit" ./test) > "$dir/run.log" 2>&1
+        (cd "$dir" && timeout "$limit" ./test $(run_arguments "$name" "$kind")) > "$dir/run.log" 2>&1
         code=$?
         run_s=$(seconds "$start" "$EPOCHREALTIME")
         pattern=$(pass_line "$name")
@@ -199,7 +210,7 @@ for entry in "${selected[@]}"; do
     rm -f "$build/$name/result"
 done
 export root build limit modellib cflags fail_lines
-export -f unit_test build_cpp build_reduce build_sv top_file pass_line seconds
+export -f unit_test build_cpp build_reduce build_sv run_arguments top_file pass_line seconds
 vflags_list=$(printf '%q ' "${vflags[@]}")
 export vflags_list
 printf '%s\n' "${selected[@]}" |
@@ -207,7 +218,7 @@ printf '%s\n' "${selected[@]}" |
 
 # results
 failures=0
-printf '%-24s %-6s %8s %8s\n' test result build_s run_s
+printf '%-44s %-6s %8s %8s\n' test result build_s run_s
 for entry in "${selected[@]}"; do
     read -r name _ <<< "$entry"
     if [ -f "$build/$name/result" ]; then
@@ -216,9 +227,9 @@ for entry in "${selected[@]}"; do
         result=FAIL build_s=- run_s=- note="no result"
     fi
     [ "$result" = PASS ] || failures=$((failures + 1))
-    printf '%-24s %-6s %8s %8s  %s\n' "$name" "$result" "$build_s" "$run_s" "$note"
+    printf '%-44s %-6s %8s %8s  %s\n' "$name" "$result" "$build_s" "$run_s" "$note"
 done
-printf '%-24s %-6s %8s\n' total "" "$(seconds "$wall_start" "$EPOCHREALTIME")"
+printf '%-44s %-6s %8s\n' total "" "$(seconds "$wall_start" "$EPOCHREALTIME")"
 
 if [ $failures -ne 0 ]; then
     echo "FAIL unit: $failures of ${#selected[@]} tests failed"

@@ -2,7 +2,8 @@
 
 module ahb_regs_test;
 
-    localparam logic [31:0] ID_VALUE = 32'h49524310;
+    localparam int NUM_TILES = 12;
+    localparam logic [31:0] ID_VALUE = 32'h49524300 + NUM_TILES;
     localparam logic [17:0] DIAG_LOAD_RESET = 18'h00020;
 
     localparam logic [11:0] ADDR_ID = 12'h000;
@@ -29,12 +30,28 @@ module ahb_regs_test;
         end
     endtask
 
-    // clocks, the core clock offset so that edges never coincide
-    logic fabric_clk = 1'b0;
-    logic core_clk = 1'b0;
+    // clocks and the form of ahb_hready
+    // Without +test the register sequence runs with ahb_hready tied to
+    // ahb_hreadyout. Each reset test names its form of ahb_hready, and the
+    // last one runs the fabric clock at a quarter of the core clock's rate.
+    logic  fabric_clk = 1'b0;
+    logic  core_clk = 1'b0;
+    string test_name = "";
+    bit    hready_tied = 1'b1;
+    bit    slow_fabric = 1'b0;
 
-    always #1.25 fabric_clk = ~fabric_clk;
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        hready_tied = test_name == "" || test_name == "both_resets_tied";
+        slow_fabric = test_name == "short_core_reset_slow_fabric";
+        if (slow_fabric) begin
+            forever #2.0 fabric_clk = ~fabric_clk;
+        end else begin
+            forever #1.25 fabric_clk = ~fabric_clk;
+        end
+    end
 
+    // the core clock is offset so that edges never coincide
     initial begin
         #0.3;
         forever #0.5 core_clk = ~core_clk;
@@ -72,7 +89,21 @@ module ahb_regs_test;
     logic [31:0] ahb_hrdata;
     logic        ahb_hresp;
 
-    assign ahb_hready = ahb_hreadyout;
+    // An interconnect gives the slave its own ahb_hreadyout during the
+    // slave's data phases and drives ahb_hready high otherwise. The bus is
+    // sampled at the falling edge, where the master's drive has settled.
+    logic slave_data_phase = 1'b0;
+    logic data_phase_next = 1'b0;
+
+    assign ahb_hready = (hready_tied || slave_data_phase) ? ahb_hreadyout : 1'b1;
+
+    always @(negedge fabric_clk) begin
+        data_phase_next = ahb_hready ? ahb_hsel && ahb_htrans[1] : slave_data_phase;
+    end
+
+    always @(posedge fabric_clk) begin
+        slave_data_phase <= data_phase_next;
+    end
 
     // core side
     logic [17:0] cfg_diag_load;
@@ -85,7 +116,9 @@ module ahb_regs_test;
     logic [31:0] st_bundle_count;
     logic        st_core_ready;
 
-    irc_ahb_regs dut (
+    irc_ahb_regs #(
+        .NUM_TILES(NUM_TILES)
+    ) dut (
         .fabric_clk      (fabric_clk),
         .fabric_rst_n    (fabric_rst_n),
         .ahb_hsel        (ahb_hsel),
@@ -180,14 +213,30 @@ module ahb_regs_test;
     end
 
     // bus monitor
-    // hreadyout may be low only in the cycle after one with the internal
-    // reset asserted, and hresp is always OKAY.
+    // hreadyout may be low only in a cycle with the internal reset asserted
+    // or in the cycle after one, and hresp is always OKAY.
     logic fabric_rst_n_before = 1'b0;
 
     always @(posedge fabric_clk) begin
         check(ahb_hresp == 1'b0, "hresp is not OKAY");
-        check(ahb_hreadyout || !fabric_rst_n_before, "wait state outside reset");
+        check(ahb_hreadyout || !fabric_rst_n || !fabric_rst_n_before, "wait state outside reset");
         fabric_rst_n_before = fabric_rst_n;
+    end
+
+    // A data phase pending in a cycle with the internal reset asserted is
+    // held through the first cycle after the release.
+    bit   phase_met_reset = 1'b0;
+    logic fabric_rst_n_last = 1'b0;
+
+    always @(negedge fabric_clk) begin
+        if (slave_data_phase && !fabric_rst_n) begin
+            check(!ahb_hreadyout, "ahb_hreadyout high for a data phase while the internal reset is asserted");
+            phase_met_reset = 1'b1;
+        end else if (slave_data_phase && ahb_hreadyout) begin
+            check(!phase_met_reset || fabric_rst_n_last, "data phase held in reset completes in the first cycle after the release");
+            phase_met_reset = 1'b0;
+        end
+        fabric_rst_n_last = fabric_rst_n;
     end
 
     // edge numbers of the segment error events
@@ -213,6 +262,8 @@ module ahb_regs_test;
     logic [31:0] op_wdata [8];
     logic [2:0]  op_size [8];
     logic [31:0] op_rdata [8];
+    realtime     op_taken_time [8];
+    realtime     op_done_time [8];
     int          wait_cycles;
 
     task automatic drive_address(input int index, input int count);
@@ -245,11 +296,13 @@ module ahb_regs_test;
             end
             if (data_index >= 0) begin
                 op_rdata[data_index] = ahb_hrdata;
+                op_done_time[data_index] = $realtime;
             end
             if (address_index >= count) begin
                 break;
             end
             data_index = address_index;
+            op_taken_time[data_index] = $realtime;
             address_index++;
             drive_address(address_index, count);
             ahb_hwdata <= op_write[data_index] ? op_wdata[data_index] : 32'h5a5a5a5a;
@@ -308,19 +361,7 @@ module ahb_regs_test;
     logic [17:0] final_value;
     int          latency;
 
-    initial begin
-        $timeformat(-9, 2, " ns", 0);
-
-        // power-up
-        allowed[0] = DIAG_LOAD_RESET;
-        allowed[1] = DIAG_LOAD_RESET;
-        allowed[2] = DIAG_LOAD_RESET;
-        #20.17;
-        core_pin_n = 1'b1;
-        #13.61;
-        fabric_pin_n = 1'b1;
-        @(posedge fabric_clk);
-
+    task automatic register_sequence();
         // reset values
         expect_read(ADDR_ID, ID_VALUE, "ID");
         expect_read(ADDR_DIAG_LOAD, {14'd0, DIAG_LOAD_RESET}, "DIAG_LOAD");
@@ -577,6 +618,227 @@ module ahb_regs_test;
             wait_config(VALUE_B, "after the core reset");
             check(seen_valid_low, "cfg_valid stays high in a core reset");
         end
+    endtask
+
+    // start of a reset test, once the power-up configuration has arrived
+    task automatic reset_test_start();
+        allow_check = 1'b1;
+        wait_config(DIAG_LOAD_RESET, "power-up");
+        if (hready_tied) begin
+            $display("test %s, ahb_hready tied to ahb_hreadyout", test_name);
+        end else begin
+            $display("test %s, ahb_hready driven", test_name);
+        end
+    endtask
+
+    // fabric reset pulse
+    // The pin falls now, between edges. E1 is the first edge after the fall,
+    // the internal reset asserts at E2, and the pin rises between
+    // E(low_edges) and E(low_edges + 1), so that the release is at
+    // E(low_edges + 2).
+    realtime first_edge_time;
+    realtime reset_assert_time;
+    realtime reset_release_time;
+
+    always @(negedge fabric_rst_n) begin
+        reset_assert_time = $realtime;
+    end
+
+    always @(posedge fabric_rst_n) begin
+        reset_release_time = $realtime;
+    end
+
+    function automatic int edge_number(input realtime at);
+        return 1 + int'((at - first_edge_time) / (slow_fabric ? 4.0 : 2.5));
+    endfunction
+
+    task automatic fabric_pulse(input int low_edges);
+        fabric_pin_n = 1'b0;
+        @(posedge fabric_clk);
+        first_edge_time = $realtime;
+        repeat (low_edges - 1) @(posedge fabric_clk);
+        #0.4;
+        fabric_pin_n = 1'b1;
+        repeat (2) @(posedge fabric_clk);
+        #0.1;
+        check(edge_number(reset_assert_time) == 2 && edge_number(reset_release_time) == low_edges + 2,
+              $sformatf("bench: internal reset from E%0d to E%0d", edge_number(reset_assert_time),
+                        edge_number(reset_release_time)));
+    endtask
+
+    // Checks the edges at which transfer index had its address phase taken
+    // and its data phase completed, counted from the fabric reset.
+    task automatic expect_edges(input int index, input int taken, input int done, input string name);
+        int taken_at;
+        int done_at;
+        taken_at = edge_number(op_taken_time[index]);
+        done_at = edge_number(op_done_time[index]);
+        check(taken_at == taken && done_at == done,
+              $sformatf("%s: address phase at E%0d and completion at E%0d, expected E%0d and E%0d", name,
+                        taken_at, done_at, taken, done));
+    endtask
+
+    // A write of DIAG_LOAD whose address phase is at E(write_edge) of a
+    // fabric reset inside a core reset of 400 core edges, and a read of
+    // DIAG_LOAD presented behind it. The reset releases at E10.
+    task automatic write_in_both_resets(input int write_edge);
+        allowed[0] = DIAG_LOAD_RESET;
+        allowed[1] = 18'h01111;
+        allowed[2] = 18'h02345;
+        ahb_write(ADDR_DIAG_LOAD, 32'h00001111);
+        wait_config(18'h01111, "before the resets");
+
+        #0.27;
+        core_pin_n = 1'b0;
+        fork
+            begin
+                repeat (400) @(posedge core_clk);
+                #0.27;
+                core_pin_n = 1'b1;
+            end
+            begin
+                fabric_cycles(20);
+                #0.4;
+                fork
+                    fabric_pulse(8);
+                    begin
+                        fabric_cycles(write_edge - 1);
+                        set_op(0, 1'b1, ADDR_DIAG_LOAD, 32'h00002345);
+                        set_op(1, 1'b0, ADDR_DIAG_LOAD, 32'd0);
+                        ahb_run(2);
+                    end
+                join
+            end
+        join
+
+        expect_edges(0, write_edge, 12, $sformatf("write at E%0d", write_edge));
+        expect_edges(1, 12, 13, $sformatf("read behind the write at E%0d", write_edge));
+        check(op_rdata[1] == 32'h00002345,
+              $sformatf("DIAG_LOAD reads 0x%08x right after the write at E%0d", op_rdata[1], write_edge));
+        expect_read(ADDR_DIAG_LOAD, 32'h00002345, $sformatf("DIAG_LOAD after both resets, write at E%0d", write_edge));
+        wait_config(18'h02345, $sformatf("after both resets, write at E%0d", write_edge));
+    endtask
+
+    // A read of ID whose address phase is at E(read_edge) of a fabric reset
+    // of 70 edges inside a core reset, and a read of DIAG_LOAD behind it.
+    task automatic read_in_both_resets(input int read_edge);
+        allowed[0] = DIAG_LOAD_RESET;
+        allowed[1] = 18'h01111;
+        allowed[2] = 18'h02345;
+        ahb_write(ADDR_DIAG_LOAD, 32'h00001111);
+        wait_config(18'h01111, "before the resets");
+
+        #0.27;
+        core_pin_n = 1'b0;
+        fork
+            begin
+                repeat (400) @(posedge core_clk);
+                #0.27;
+                core_pin_n = 1'b1;
+            end
+            begin
+                fabric_cycles(20);
+                #0.4;
+                fork
+                    fabric_pulse(70);
+                    begin
+                        fabric_cycles(read_edge - 1);
+                        set_op(0, 1'b0, ADDR_ID, 32'd0);
+                        set_op(1, 1'b0, ADDR_DIAG_LOAD, 32'd0);
+                        ahb_run(2);
+                    end
+                join
+            end
+        join
+
+        expect_edges(0, read_edge, 74, $sformatf("read of ID at E%0d", read_edge));
+        expect_edges(1, 74, 75, $sformatf("read behind the read of ID at E%0d", read_edge));
+        check(op_rdata[0] == ID_VALUE, $sformatf("ID reads 0x%08x in both resets, expected 0x%08x", op_rdata[0], ID_VALUE));
+        check(op_rdata[1] == {14'd0, DIAG_LOAD_RESET},
+              $sformatf("DIAG_LOAD reads 0x%08x right after the fabric reset", op_rdata[1]));
+        wait_config(DIAG_LOAD_RESET, "after both resets");
+    endtask
+
+    // A core reset of three core edges, a fabric reset whose pin falls
+    // fabric_delay fabric edges later, and a write of DIAG_LOAD at E2 with
+    // a read of DIAG_LOAD behind it. The reset releases at E10.
+    task automatic write_after_short_core_reset(input int fabric_delay);
+        allowed[0] = DIAG_LOAD_RESET;
+        allowed[1] = 18'h01111;
+        allowed[2] = 18'h02001;
+        ahb_write(ADDR_DIAG_LOAD, 32'h00001111);
+        wait_config(18'h01111, "before the resets");
+
+        #0.27;
+        core_pin_n = 1'b0;
+        fork
+            begin
+                repeat (3) @(posedge core_clk);
+                #0.27;
+                core_pin_n = 1'b1;
+            end
+            begin
+                fabric_cycles(fabric_delay);
+                #0.4;
+                fork
+                    fabric_pulse(8);
+                    begin
+                        fabric_cycles(1);
+                        set_op(0, 1'b1, ADDR_DIAG_LOAD, 32'h00002001);
+                        set_op(1, 1'b0, ADDR_DIAG_LOAD, 32'd0);
+                        ahb_run(2);
+                    end
+                join
+            end
+        join
+
+        expect_edges(0, 2, 12, $sformatf("write after a fabric delay of %0d", fabric_delay));
+        expect_edges(1, 12, 13, $sformatf("read behind the write after a fabric delay of %0d", fabric_delay));
+        check(op_rdata[1] == 32'h00002001,
+              $sformatf("DIAG_LOAD reads 0x%08x right after the write, fabric delay %0d", op_rdata[1], fabric_delay));
+        fabric_cycles(4);
+        expect_read(ADDR_DIAG_LOAD, 32'h00002001, $sformatf("DIAG_LOAD after both resets, fabric delay %0d", fabric_delay));
+        wait_config(18'h02001, $sformatf("after both resets, fabric delay %0d", fabric_delay));
+    endtask
+
+    initial begin
+        $timeformat(-9, 2, " ns", 0);
+
+        // power-up
+        allowed[0] = DIAG_LOAD_RESET;
+        allowed[1] = DIAG_LOAD_RESET;
+        allowed[2] = DIAG_LOAD_RESET;
+        #20.17;
+        core_pin_n = 1'b1;
+        #13.61;
+        fabric_pin_n = 1'b1;
+        @(posedge fabric_clk);
+
+        case (test_name)
+            "": begin
+                register_sequence();
+            end
+            "both_resets_driven": begin
+                reset_test_start();
+                write_in_both_resets(2);
+                write_in_both_resets(4);
+                read_in_both_resets(4);
+            end
+            "both_resets_tied": begin
+                reset_test_start();
+                write_in_both_resets(2);
+                read_in_both_resets(2);
+            end
+            "short_core_reset", "short_core_reset_slow_fabric": begin
+                reset_test_start();
+                for (int delay = 1; delay <= 3; delay++) begin
+                    write_after_short_core_reset(delay);
+                end
+            end
+            default: begin
+                check(1'b0, $sformatf("unknown test %s", test_name));
+            end
+        endcase
 
         // end
         fabric_cycles(20);
