@@ -17,7 +17,9 @@ Checks
      - What it shows
    * - Unit tests
      - ``make unit``
-     - 16 units bit for bit against the model, each on its own
+     - 16 units bit for bit against the model, each on its own, and four
+       named runs of the AHB-Lite slave with transfers held in the fabric
+       reset (20 runs)
    * - Top-level bench
      - ``make bench``
      - twelve runs of ``tb/irc_tb.sv``, every LLR bit for bit, the stream and
@@ -169,12 +171,28 @@ The check does not see the following.
 * Scan mode is never entered, and only 16-QAM traffic is sent.
 * Outputs are sampled once a cycle.
 
-With ``ahb_hready`` tied to ``ahb_hreadyout``, the data-phase register's
-power-up state can hold itself through the reset. It is cleared while the
-core lacks its configuration, as at power-up, so a transfer that waits
-through a reset of both domains completes without effect (the interface
-manual, section AHB-Lite). The check shows the power-up case, not the
-dropped transfer, which the ``registers`` run does not reach either.
+With ``ahb_hready`` tied to ``ahb_hreadyout``, the check fails. The
+data-phase register's unknown power-up state holds itself through the
+reset, because the slave keeps every data phase that is pending in reset
+and its registers cannot tell one held from power-up from a transfer
+sampled at or after the edge at which the internal reset asserts.
+``ahb_hreadyout`` is unknown until just after the release, and a read of
+DIAG_LOAD after the reset returns unknown bits, so the unknown data phase
+completes as a transfer that no master presented. With ``ahb_hready``
+driven the check passes. This is an open weakness of the design, listed
+in ``signoff/pending``.
+
+The AHB-Lite unit test (``tb/unit/ahb_regs_test.sv``) runs four named
+cases of transfers held in the fabric reset, with ``ahb_hready`` driven and
+tied: ``both_resets_driven`` and ``both_resets_tied`` (a write whose
+address phase is sampled at the asserting edge or two edges later, and a
+read of ID, while the core is also in reset), and ``short_core_reset`` and
+``short_core_reset_slow_fabric`` (the fabric reset starting one to three
+fabric cycles after a core reset of three cycles, with ``fabric_clk`` at
+its rated 400 MHz and at a quarter of ``core_clk``). Each checks that the
+transfer completes in the second cycle after the release with OKAY and
+takes effect, and a monitor checks that ``ahb_hreadyout`` is never high for
+a pending data phase while the internal reset is asserted.
 
 Weaknesses of the bench
 -----------------------
