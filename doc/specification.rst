@@ -611,8 +611,12 @@ read it, so that its hold cells stay, and only the rest becomes new cells.
 A register that the new netlist drops leaves its scan chain, whose link
 takes the register's own scan input. Cells left without loads are removed,
 the new cells are legalized with every other cell locked, and the touched
-nets are routed again over the kept wiring by a detailed route of ten
-passes. Modules that are not listed must be the same in both netlists, and
+nets are routed again over the kept wiring by a detailed route of four
+passes. The edits run inside the global router's incremental mode, since
+nets created before it starts get no guides and stay unrouted. The router
+can stop with DRT-1231 on a pin of an untouched scan-enable net whose
+access point the kept wires cover; the make rule then adds that pin to a
+list, whose nets lose their wires too, and runs the stage again. Modules that are not listed must be the same in both netlists, and
 a register that only the new netlist holds stops the stage. With an empty
 patch file the two netlists are the same and the stage changes nothing.
 

@@ -176,8 +176,20 @@ $(TOP_BUILD)/patch.tcl: $(TOP_BUILD)/synth_base.v $(TOP_BUILD)/synth.v flow/scri
 $(TOP_BUILD)/patched.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/patch.tcl FORCE
 	@$(call top_stamp,$< $(TOP_BUILD)/patch.tcl $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_patch.tcl)
 
+# Each run that the router stops with DRT-1231 adds the pins that it names
+# to the list that the next run reroutes, up to five runs. The list stays
+# in the build folder for later runs of the stage.
 $(TOP_BUILD)/patched.odb: $(TOP_BUILD)/patched.inputs
-	$(call top_openroad,patch)
+	mkdir -p $(TOP_BUILD)/reports
+	touch $(TOP_BUILD)/reports/patch_access_pins.txt
+	for attempt in 1 2 3 4 5; do \
+		$(call top_openroad,patch) && exit 0; \
+		grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_BUILD)/logs/patch.log | cut -d' ' -f3 \
+			| grep -vxF -f $(TOP_BUILD)/reports/patch_access_pins.txt > $(TOP_BUILD)/reports/patch_access_new.txt; \
+		[ -s $(TOP_BUILD)/reports/patch_access_new.txt ] || exit 1; \
+		cat $(TOP_BUILD)/reports/patch_access_new.txt >> $(TOP_BUILD)/reports/patch_access_pins.txt; \
+	done; \
+	exit 1
 
 # nets that the detailed route left with violations, routed again
 $(TOP_BUILD)/cleaned.inputs: $(TOP_BUILD)/patched.odb FORCE

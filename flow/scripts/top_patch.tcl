@@ -256,6 +256,14 @@ proc patch_sweep {names} {
     puts "cells swept: $removed"
 }
 
+# The edits and the legalization run inside the global router's incremental
+# mode, so that the new nets get guides.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 set patch_file $build_dir/patch.tcl
 source $patch_file
 puts "new cells: [llength $patch_cells], nets touched: [llength $touched_nets]"
@@ -325,11 +333,6 @@ check_placement -verbose
 # The touched nets lose their wires and are routed again over the kept
 # wiring. The router's passes also work on the violations that the detailed
 # route left; the clean-up stage takes what remains.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-foreach {layer adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 set rerouted 0
 foreach net $touched_nets {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -340,9 +343,44 @@ foreach net $touched_nets {
     }
     incr rerouted
 }
+# The router can stop with DRT-1231 on a pin of an untouched net that has
+# lost its access point among the kept wires. The make rule then adds the
+# pin to this list and runs the stage again, and its net loses its wires too.
+set access_file $build_dir/reports/patch_access_pins.txt
+if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        if {$pin eq ""} {
+            continue
+        }
+        set split [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            puts "pin without access: $pin, which the database does not hold"
+            continue
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "pin without access: $pin, net [$net getName] routed again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        touch $net
+        incr rerouted
+    }
+    close $file
+}
 global_route -end_incremental
 puts "nets routed again: $rerouted"
-set patch_route_iterations 10
+foreach net $touched_nets {
+    if {[llength [$net getGuides]] == 0} {
+        error "net [$net getName] has no global route"
+    }
+}
+set patch_route_iterations 4
 detailed_route -output_drc $build_dir/reports/patch_drc.rpt -droute_end_iter $patch_route_iterations -verbose 1
 
 set unrouted 0
