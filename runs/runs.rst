@@ -533,6 +533,15 @@ with propagated clocks after it.
      - none
      - 19 (router, after pass 33)
      - 76,229 cells, 369 SLVT (0.48%); shift mode -36.5 at ``u_tile[11]/scan_en``
+   * - top_signoff_06
+     - irc_top
+     - patch stage on top_route_08's routed database (AHB-Lite change of commit 98bdd6d), Vt swaps, final stage, full sign-off with --record: SIGNOFF FAIL
+     - -11.7 (sign-off, SS; shift -27.1 at ``u_tile[11]/scan_en``)
+     - -19.8 (3 endpoints)
+     - -92.9 (FF, 13 endpoints, RE port registers)
+     - none
+     - 15 router violations in the inverter's window (routing, LVS, drc); equiv and rtl pass
+     - design, bench, coverage, mutants, gatesim, power and ir failed on missing vectors and pass in separate runs; 274.8 mW; IR 1.29%; 2 slew pins; port skew 50.55 ps
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -544,4 +553,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6".

@@ -9,160 +9,125 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top routed, twelve tiles and the spine, repaired RTL (run top_route_08)](runs/top_route_08.png)
+![irc_top final, twelve tiles and the spine, RTL of commit 98bdd6d (run top_signoff_06)](runs/top_signoff_06.png)
 
 The design is **not signed off**. The spine's RTL was repaired at commit
-`939a8ed` for six bench cases that failed on the frozen RTL (empty data
+`939a8ed` for five bench cases that failed on the frozen RTL (empty data
 segments, 63 bubble-only beats before a segment's end, AHB-Lite at the
-fabric reset's edges and at power-up, SEG_ERR after a core reset, and
-TURNAROUND), and the shift mode now times `scan_en` at both levels. The
-tile, whose RTL did not change, was rebuilt and run through sign-off
-again (run tile_signoff_06): SIGNOFF OPEN, every check passing but the
-size check, which the present limits set at 1.5 times the planned
-24,000 cells. The repaired top has been laid out through two new stages
-before the detailed route, which repair `scan_en` in shift mode and the
-merge's `llr_tready`-steered clock-gate enables, and then routed in
-detail (run top_route_08), which ended after its 33rd pass with 19
-violations in one window of about 17 x 6 um in the inverter, beside the
-ingress. Its clean-up, Vt-swap and final
-stages and its sign-off run have not been run. The top's sign-off
-figures below therefore come from the RTL before the repairs: run
-top_route_07 and its full sign-off run top_signoff_05 (SIGNOFF FAIL, 24
-checks passed), where setup, drc, IR drop, power, crossings, port skew,
-equivalence, the bench on RTL and netlists, coverage, mutants and
-gate-level simulation passed, and hold at FF and TT, slew on 23 pins,
-clock slew on 7 pins and the detailed route's two violations at the
-spine's centre were open. Each miss is a row in `signoff/pending`.
+fabric reset's edges, SEG_ERR after a core reset, and TURNAROUND), and at
+commit `98bdd6d` the AHB-Lite slave keeps every data phase that waits in
+the fabric reset until the release and then performs it. The shift mode
+times `scan_en` at both levels. The tile, whose RTL did not change, was
+rebuilt and run through sign-off (run tile_signoff_06): SIGNOFF OPEN,
+every check passing but size. The top was laid out from the RTL of
+`939a8ed` (run top_route_08), and the AHB-Lite change was carried into
+the routed database by a patch stage, whose netlist sign-off proves equal
+to the current RTL (equiv and rtl pass). Its full sign-off run
+(top_signoff_06) ends SIGNOFF FAIL. That run started before the bench
+vectors were generated, so design, bench, coverage, mutants, gatesim,
+power and ir failed on missing files. Separate runs on the same databases
+pass all seven. The design's own misses are setup (-11.7 ps at SS on the
+merge's clock-gate enable, -27.1 ps in shift mode at
+`u_tile[11]/scan_en`), hold at the ingress's RE port registers (-92.9 ps
+at FF on 13 endpoints), slew on two pins, `scan_en` without a port buffer,
+port skew 0.55 ps over its limit, and 15 router violations in one window
+beside the ingress (routing, LVS shorts, drc). levels fails because the
+tile's sign-off predates the spine's RTL changes. Each miss is a row in
+`signoff/pending`.
 
 ## Targets and results
 
 The tile's figures come from run tile_signoff_06 (`signoff run
 signoff/irc_tile.toml --record`) on the tile built from an empty folder at
-commit `82fbc66`, which repeats runs tile_signoff_03 to tile_signoff_05
-but for the shift mode, where `scan_en` is now timed. The top's come from
-run top_signoff_05 on the final top of run top_route_07, built by the
-flow of commit `7c124c3` from the RTL of commit `bff9964`, before the
-repairs, with the Vt-swap stage reading the detailed route's database,
-against the views of the tile of that time; the own checks read both
-final databases of that time. The bench, coverage and mutant figures are
-those of the repaired RTL (the CI run at commit `2f0227c`). The run
-records are in `runs/`.
+commit `82fbc66`. The top's come from run top_signoff_06 on the final top
+of run top_route_08 after the patch stage, built by the flow of commit
+`0775356` from the layout base (the RTL of `939a8ed`) and patched to the
+RTL of `98bdd6d`, against the views of tile_signoff_06. Its bench,
+coverage, mutant, power and IR figures come from the separate runs on the
+same databases (`--only design,bench,gatesim,coverage,mutants` and
+`--only power,ir`). The own checks read both final databases of that
+time. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off); shift mode +5,487.8 ps with `scan_en` timed | run tile_signoff_06 |
-| compute clock at SS, top | 1.0 GHz | met: +4.8 ps, setup passes in both modes at every corner (sign-off); -63.0 ps on the extracted wires before the Vt swaps; -37.5 ps in flat timing on the RE input ports, whose budget reference moves 41.6 ps in the flat design | runs top_signoff_05, top_route_07 |
-| hold at FF | no violation | tile +2.8 ps routed (sign-off, run tile_signoff_06); top -39.5 ps at FF on 248 endpoints and -23.2 ps at TT on 34, SS met (sign-off), worst the dealer's RE registers into tile 11; -50.5 ps on the same path in flat timing | runs tile_signoff_06, top_signoff_05 |
+| compute clock at SS, top | 1.0 GHz | missed: -11.7 ps on 3 endpoints (`llr_tready` into the merge's clock-gate enable); shift mode -27.1 ps at `u_tile[11]/scan_en`; -79.8 ps on the extracted wires before the Vt swaps | run top_signoff_06 |
+| hold at FF | no violation | tile +2.8 ps routed (sign-off, run tile_signoff_06); top -92.9 ps at FF on 13 endpoints and -90.8 ps at SS and TT on 3 (sign-off), worst `re_tdata[1]` into `u_ingress/back_data[1]` | runs tile_signoff_06, top_signoff_06 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
-| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; met with setup at sign-off | run top_signoff_05 |
-| compute-clock skew across the hierarchy | 100 ps | 215.8 ps on the flat routed design (335.6 ps between launch and capture pairs); the tile's clocks check passes | `make signoff-own-skew` on the final databases of run top_route_07; run tile_signoff_03 |
+| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; setup met on the ports, hold missed on three RE ports | run top_signoff_06 |
+| compute-clock skew across the hierarchy | 100 ps | 185.9 ps on the flat routed design (325.8 ps between launch and capture pairs); the top's port skew is 50.55 ps against 50 ps | `make signoff-own-skew` on the final databases of runs tile_signoff_06 and top_signoff_06 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | tile 0%, top 0.61%, 0.05% of all placed cells | `make signoff-own-layout`, same databases |
-| placed cells | about 402,000 | 895,112: the tile twelve times and the routed top | same |
-| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,109, buffers and ties aside (61,885 and 51,524 in all) | run tile_signoff_06; `signoff run --only size` on the top's netlist of commit 939a8ed |
+| SLVT share | at most 25% of cells | tile 0%, top 0.69%, 0.06% of all placed cells | `make signoff-own-layout`, same databases |
+| placed cells | about 402,000 | 897,938: the tile twelve times and the final top | same |
+| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,091, buffers and ties aside | runs tile_signoff_06, top_signoff_06 |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, gatesim, timing in both modes and IR among them; 20.3 mW; open is size (56,455 cells against 36,000) | run tile_signoff_06 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, drc (490 sampled windows), setup, IR drop, power, crossings, levels and mutants among them; open are slack (hold), electrical (slew on 23 pins), clocks (clock slew on 7 pins), and lvs and routing (the router's short and spacing violation); record and electrical also failed on two pending rows that no longer matched a miss, since removed | run top_signoff_05 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top VDD 1.00%, VSS 1.29% at 274.5 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_06, top_signoff_05; `make signoff-own-ir` |
-| bench | every run passes | 12 of 12, about 22 s | `signoff run --only bench`, both levels |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | `make ci` |
-| mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | `make ci` |
-| four-state reset check | no unknown control output | passes, with `ahb_hready` driven and tied to `ahb_hreadyout` | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops, run tile_signoff_06); top 32 chains pass (94,741 scan flops), on the final databases of run top_signoff_05 | `make scan-shift` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 13 checks pass, equiv, rtl, crossings, structure, grid and placement among them; design, bench, coverage, mutants, gatesim, power and ir failed on the missing vectors and pass in separate runs; failed on the design are slack (setup and hold), electrical (slew on 2 pins, `scan_en` port buffer), drc and levels; open are size, routing and lvs (15 router violations), clocks (port skew) | run top_signoff_06 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) at 274.8 mW (sign-off ir passes) | runs tile_signoff_06, top_signoff_06 |
+| bench | every run passes | 16 of 16 at the top | run top_signoff_06, separate function run |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | `make ci`; run top_signoff_06, separate function run |
+| mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | same |
+| four-state reset check | no unknown control output | passes with `ahb_hready` driven; fails with it tied to `ahb_hreadyout`, where the data phase's power-up state holds itself through the reset (listed weakness) | `make xcheck` |
+| scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops, run tile_signoff_06); top 32 chains pass (94,758 scan flops), on the final databases of run top_signoff_06 | `make scan-shift` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual, design-review table and
 verification notes (doc/); the C reference model with its double-precision
 check; the complete RTL at twelve tiles, frozen at `bff9964` and repaired
-in the spine at `939a8ed`; unit tests of
-every unit against the model; the self-checking top-level bench; coverage
-above 90% at both levels and the mutant quotas, in CI; the four-state reset
-check; constraints for both levels and both modes; the flow stages from
-synthesis to GDS and views for both levels (`make tile-final tile-views`,
-`make top-final handoff`), which both levels have run through; the tile's
-sign-off, open only on size; the top's 32 scan chains and the scan shift
-simulation; the own checks of flat timing, skew, SLVT share, channels,
-outline, cell count and summed IR drop (`make signoff-own`); and CI.
+in the spine at `939a8ed` and `98bdd6d`; unit tests of every unit against
+the model and four named runs of the AHB-Lite slave in the fabric reset;
+the self-checking top-level bench; coverage above 90% at both levels and
+the mutant quotas, in CI; the four-state reset check; constraints for both
+levels and both modes; the flow stages from synthesis to GDS and views for
+both levels (`make tile-final tile-views`, `make top-final handoff`),
+which both levels have run through, and the patch stage that carries an
+RTL change into the routed top; the tile's sign-off, open only on size;
+the top's 32 scan chains and the scan shift simulation; the own checks of
+flat timing, skew, SLVT share, channels, outline, cell count and summed IR
+drop (`make signoff-own`); and CI.
 
 Open:
 
-- The repaired top (run top_route_08): two stages after the last repair
-  round repair setup in shift mode, which rebuilt the `scan_en` chain
-  (-623.4 ps at `u_tile[11]/scan_en` before), slew with `scan_en` freed,
-  and the six clock gates of the merge whose enables missed setup, each
-  of which takes delay stages ahead of its clock pin (clone 4 of the skid
-  gate: -107.1 ps before, five stages). After a full route and an
-  incremental round, the database that the detailed route reads has
-  setup -16.3 ps (TNS -102.7 ps), hold -35.3 ps at FF on two RE ports,
-  slew up to 695 ps on three RE port registers' D pins, and shift-mode
-  setup -36.5 ps at `u_tile[11]/scan_en`, all on the global route's
-  parasitics. The RE ports' misses follow the hold cells'
-  legalization in the ingress, where the cells crowd. The RE inputs
-  carry a median of six buffers each for hold at FF, where the capture
-  clock, late by the 5% derate, reaches the port registers up to 113 ps
-  after the ports' reference register, early by 5%. The detailed route
-  (4 h 16 min) took the violations from 47,787 after its first pass to
-  19 after its 33rd (10 shorts, 5 spacing, 4 recheck), all between x 338
-  and 355 um and y 132 and 139 um, where the inverter's cells cover up to
-  90% of a 10 um window; the clean-up stage has not run on them.
-- Top sign-off of the top before the repairs (run top_signoff_05, every check in one run, with
-  `--record`): SIGNOFF FAIL, with the misses below. The record and
-  electrical checks also failed on two pending rows that no longer
-  matched a miss (the record row and the capacitance row), which are
-  removed. Flat timing (`make signoff-own-flat`) reads hold -50.5 ps on
-  tile 11's RE path and setup -37.5 ps on the RE input ports, where the
-  flat design's budget reference launches the inputs 41.6 ps later than
-  the top's sign-off.
-- Hold. At FF, 248 endpoints miss, by 39.5 ps at worst: 219 `re_data`
-  and 8 `re_desc` pins of tile 11, 11 `re_data` pins of tile 1, and 10
-  spine registers. The merge's column registers, whose misses set the
-  top's hold before (-37.6 ps, run top_signoff_03), now pass with the
-  50 ps hold uncertainty that the repairs before routing put on the
-  registers fed by the tiles. Between the global route's estimate and the
-  extracted wires the top's clock arrivals at FF move by -58 to +9 ps
-  (-19 ps on the mean), unevenly by unit and by tile, so the balance and
-  the hold repair made before routing do not hold after it. Tile 11's
-  inputs come from dealer registers whose gated branch arrives 49 ps
-  earlier than estimated, while tile 11's clock pin arrives as estimated
-  (run top_route_07). No stage after detailed routing adds hold cells
-  without a full detailed route: the repair stage on the routed top
-  reroutes the whole top and lost setup (run top_route_04), hold cells
-  routed over the kept wiring drove the router to over a million
-  violations on the tile (run tile_repair_01), and the Vt-swap stage
-  slows only paths within 5 ps of hold. The last repair before the route
-  therefore now gives the tiles' clock pins a hold uncertainty of 50 ps.
-- Routing. The top's detailed route stops after its 33rd pass with two
-  violations at the spine's centre by the merge (3 h 52 min), as run
-  top_route_06 kept them through its 51st. A clean-up stage reroutes the
-  nets that the router's report names, then those of the cells within 1
-  um and 3 um. In its first form its first round took the two to one by
-  its 5th pass and kept it to its 35th, when it was stopped so that the
-  sign-off run could start. Run again with rounds of ten passes, its
-  second round (100 nets) ended at 140 violations, so it does not clear
-  this hotspot (run top_route_07). The final top therefore keeps the short between
-  `u_merge/_00372_` and `u_merge/_05887_` on M2, which fails LVS and
-  routing, and a spacing violation between VDD and `u_merge/net12050` on
-  M3 (routing).
-- Slew on 23 pins at SS (0.706 ns at worst against 0.32 ns): 16 are the
-  scan-enable pins of the dealer's and the ingress's clock gates and
-  their clones, the rest data pins of the dealer, ingress, reduction and
-  merge. The clock-tree and global-route repairs left `scan_en`, which
-  the functional SDC holds constant, unbuffered after the clock gates
-  were cloned, and now free it for the repair.
-- Clock slew on 7 of 10,685 clock pins at TT, 69.3 ps at worst against
-  60 ps (`u_reduce/g_east[0].partial[6]`). The port skew passes.
-- Skew across the hierarchy: 215.8 ps flat at SS against 100 ps; no
+- Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
+  before `make vectors`, so seven checks failed on missing files; they
+  pass in separate runs on the same databases, but no single full run
+  shows them passing with the rest. levels fails until the tile's
+  sign-off is run again on the current RTL, whose changes lie in the
+  spine alone.
+- Setup: -11.7 ps at SS on three endpoints, `llr_tready` into the merge's
+  output clock gate, after the Vt swaps took the routed top from -79.8 ps;
+  in shift mode -27.1 ps at `u_tile[11]/scan_en` (-623.4 ps before the
+  stage that rebuilt the `scan_en` tree, run top_route_08).
+- Hold: -92.9 ps at FF on 13 endpoints, worst on the RE port registers
+  `u_ingress/back_data[1]`, `[4]` and `[115]`. Each RE input needs a
+  median of six hold buffers at FF, where the capture clock, late by the
+  5% derate, reaches the port registers up to 113 ps after the ports'
+  reference register. Those buffers crowd the ingress, legalization moved
+  cells by up to 69 um there, and the three registers' D pins were left
+  with slews of about 0.6 to 0.7 ns at global route. A fix needs room for
+  them, such as a lower placement density in the ingress and the
+  inverter. No stage after detailed routing adds hold cells.
+- Routing: 15 router violations (10 shorts, 5 spacing) in one window at x
+  338 to 355 um, y 132 to 139 um, where the inverter's cells cover up to
+  90% beside the ingress; they fail routing, LVS (shorts) and drc. The
+  clean-up stage was not run on the patched database, since each of its
+  rounds takes about 80 minutes at this size, and it did not clear an
+  earlier hotspot (run top_route_07).
+- Slew on two pins (0.363 ns on a merge scan link, 0.323 ns on an ingress
+  D pin, against 0.32 ns), `scan_en` without a buffer at its port, and port
+  skew 50.55 ps against 50 ps at `u_merge/llr_tvalid`.
+- Skew across the hierarchy: 185.9 ps flat at SS against 100 ps; no
   measured run has reached the target.
 - Size. The tile has about 68,500 placed cells against the planned
-  24,000, and the block holds about 895,000 against the planned 402,000
+  24,000, and the block holds about 898,000 against the planned 402,000
   at the smallest tile count of 12 (the specification, section Size and
   tile count). The sign-off size check, which allows 1.5 times the
   planned cells in a synthesized netlist (36,000 a tile, 27,000 in the
-  top's own logic), fails at both levels with 56,455 and 47,109 cells,
-  buffers and ties aside; both misses are rows in `signoff/pending`.
+  top's own logic), fails at both levels with 56,455 and 47,091 cells,
+  buffers and ties aside.
 - Port budgets in the flow's two-corner sessions: the SDC's reference
   register is the one nearest the mean arrival at both corners, which in
   run top_grt_09 is 36 ps early at FF and 3.8 ps late at SS, so the
@@ -170,15 +135,17 @@ Open:
   reference register for each side of the budgets is not possible,
   because OpenSTA keeps one reference pin for a port's delays (run
   top_route_07).
-- Five mutants survive, each traced as unobservable at the outputs; the
-  bench's weaknesses are listed in doc/verification.rst. While the core
-  lacks its configuration, an AHB-Lite transfer that waits through a
-  fabric reset is dropped, which clears the data phase's power-up state
-  when `ahb_hready` is tied to `ahb_hreadyout` (the interface manual,
-  section AHB-Lite); no test reaches the dropped transfer.
-- `scan_en` in the top's shift mode has not been through a sign-off run
-  (-36.5 ps at `u_tile[11]/scan_en` on the global route of run
-  top_route_08, against -623.4 ps before the new stages).
+- With `ahb_hready` tied to `ahb_hreadyout`, the AHB-Lite data phase's
+  unknown power-up state holds itself through the fabric reset and
+  completes after it as a transfer that no master presented, because the
+  slave keeps every data phase pending in reset and cannot tell the two
+  apart. The tied form of `make xcheck` fails on it; the driven form
+  passes.
+- Two mutants survive at the top, each traced as unobservable at the
+  outputs; the bench's weaknesses are listed in doc/verification.rst.
+- The flat timing figures in `signoff/pending` (flat setup and hold) are
+  those of the databases of run top_route_07 until the own flat run on
+  the final databases of run top_signoff_06 is recorded.
 
 ## Building and testing
 
@@ -190,14 +157,14 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It took 21 minutes on four cores of this
-build machine at commit `c56c462`, beside the later passes of the top's
-detailed route, against the 20 aimed at (18 minutes alone at commit
+top's synthesized netlist. It took 22 minutes on four cores of this
+build machine at commit `0775356`, beside the top's Vt-swap, final and
+sign-off runs, against the 20 aimed at (18 minutes alone at commit
 `a457a07`).
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
 `xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
-`make top-place`, `make top-final handoff`, `make scan-shift`,
+`make top-place`, `make top-patch`, `make top-final handoff`, `make scan-shift`,
 `make signoff-own`, and `make signoff`, which rebuilds both levels from a
 clean checkout to GDS and runs `signoff` and the own checks.
 
