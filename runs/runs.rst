@@ -542,6 +542,15 @@ with propagated clocks after it.
      - none
      - 15 router violations in the inverter's window (routing, LVS, drc); equiv and rtl pass
      - design, bench, coverage, mutants, gatesim, power and ir failed on missing vectors and pass in separate runs; 274.8 mW; IR 1.29%; 2 slew pins; port skew 50.55 ps
+   * - tile_signoff_07
+     - irc_tile
+     - full sign-off of the tile of tile_signoff_06 on the current RTL (``--record``)
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - drc, lvs, routing pass
+     - SIGNOFF OPEN: size; the figures of tile_signoff_06
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global

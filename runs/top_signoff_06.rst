@@ -143,3 +143,15 @@ at the top, and the tile's 4 chains. The own checks (``make
 signoff-own``) read 897,938 placed cells and a flat skew of 185.9 ps
 (325.8 ps between launch and capture pairs) at SS. SLVT is 0.69% at the
 top and 0.06% of all placed cells.
+
+Tile sign-off 7
+---------------
+
+``signoff run signoff/irc_tile.toml -j 8 --record`` on the tile of run
+tile_signoff_06, after the spine's RTL changes, 19:43 to 20:07:
+SIGNOFF OPEN, 25 checks passed, open only size (61,885 synthesized cells),
+with the figures of run tile_signoff_06 (setup +19.0 ps, hold +2.8 ps,
+20.33 mW). ``signoff run signoff/irc_top.toml --only levels`` then reads
+this run and stays open, on the tile's size alone. ``make
+signoff-own-ir``, with the top's IR report of the separate power run
+(``OWN_TOP_IR_REPORT``), sums 1.494% and passes.

@@ -18,7 +18,8 @@ fabric reset's edges, SEG_ERR after a core reset, and TURNAROUND), and at
 commit `98bdd6d` the AHB-Lite slave keeps every data phase that waits in
 the fabric reset until the release and then performs it. The shift mode
 times `scan_en` at both levels. The tile, whose RTL did not change, was
-rebuilt and run through sign-off (run tile_signoff_06): SIGNOFF OPEN,
+rebuilt and run through sign-off (run tile_signoff_06), and run again on
+the current RTL (run tile_signoff_07, the same figures): SIGNOFF OPEN,
 every check passing but size. The top was laid out from the RTL of
 `939a8ed` (run top_route_08), and the AHB-Lite change was carried into
 the routed database by a patch stage, whose netlist sign-off proves equal
@@ -32,8 +33,9 @@ merge's clock-gate enable, -27.1 ps in shift mode at
 at FF on 13 endpoints), slew on two pins, `scan_en` without a port buffer,
 port skew 0.55 ps over its limit, and 15 router violations in one window
 beside the ingress (routing, LVS shorts, drc). levels fails because the
-tile's sign-off predates the spine's RTL changes. Each miss is a row in
-`signoff/pending`.
+tile's sign-off then on file predated the spine's RTL changes; after run
+tile_signoff_07 it stays open only because the tile is open on size. Each
+miss is a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -65,7 +67,7 @@ time. The run records are in `runs/`.
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, gatesim, timing in both modes and IR among them; 20.3 mW; open is size (56,455 cells against 36,000) | run tile_signoff_06 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 13 checks pass, equiv, rtl, crossings, structure, grid and placement among them; design, bench, coverage, mutants, gatesim, power and ir failed on the missing vectors and pass in separate runs; failed on the design are slack (setup and hold), electrical (slew on 2 pins, `scan_en` port buffer), drc and levels; open are size, routing and lvs (15 router violations), clocks (port skew) | run top_signoff_06 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) at 274.8 mW (sign-off ir passes) | runs tile_signoff_06, top_signoff_06 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) at 274.8 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_06, top_signoff_06; `make signoff-own-ir` |
 | bench | every run passes | 16 of 16 at the top | run top_signoff_06, separate function run |
 | coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | `make ci`; run top_signoff_06, separate function run |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | same |
@@ -94,9 +96,9 @@ Open:
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
   pass in separate runs on the same databases, but no single full run
-  shows them passing with the rest. levels fails until the tile's
-  sign-off is run again on the current RTL, whose changes lie in the
-  spine alone.
+  shows them passing with the rest. levels failed on the tile's earlier
+  run; after the tile's run on the current RTL (tile_signoff_07) it stays
+  open on the tile's size.
 - Setup: -11.7 ps at SS on three endpoints, `llr_tready` into the merge's
   output clock gate, after the Vt swaps took the routed top from -79.8 ps;
   in shift mode -27.1 ps at `u_tile[11]/scan_en` (-623.4 ps before the
@@ -143,9 +145,12 @@ Open:
   passes.
 - Two mutants survive at the top, each traced as unobservable at the
   outputs; the bench's weaknesses are listed in doc/verification.rst.
-- The flat timing figures in `signoff/pending` (flat setup and hold) are
-  those of the databases of run top_route_07 until the own flat run on
-  the final databases of run top_signoff_06 is recorded.
+- Flat timing (`make signoff-own-flat`, each tile by its netlist and
+  parasitics, on the final databases of runs tile_signoff_06 and
+  top_signoff_06): setup -48.8 ps at SS on the merge's clock-gate enable,
+  hold -71.0 ps at FF on `u_ingress/back_data[1]`, and in shift mode setup
+  -98.3 ps (TNS -248.9 ns) from `scan_en` into tile 11's clock gates,
+  where the flat design also times the tile's own `scan_en` tree.
 
 ## Building and testing
 
