@@ -31,7 +31,7 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ECO_S
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-grt-full top-grt-final top-route top-patch top-route-clean top-repair top-eco top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-grt-full top-grt-final top-route top-route-clean top-repair top-eco top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -43,7 +43,6 @@ top-grt-repair: $(TOP_BUILD)/grt_repaired.odb
 top-grt-full: $(TOP_BUILD)/grt_full.odb
 top-grt-final: $(TOP_BUILD)/grt_final.odb
 top-route: $(TOP_BUILD)/routed.odb
-top-patch: $(TOP_BUILD)/patched.odb
 top-route-clean: $(TOP_BUILD)/cleaned.odb
 top-repair: $(TOP_BUILD)/repaired.odb
 top-eco: $(TOP_BUILD)/eco.odb
@@ -66,32 +65,8 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	cp $(TOP_SYNTH_RESULT) $@
 	cp $(TOP_ORFS)/reports/asap7/irc_top/base/synth_stat.txt $(TOP_BUILD)/reports/synth_stat.txt
 
-# layout base
-# The databases up to the detailed route are built from the RTL that
-# flow/top/layout_base.patch makes of the current sources; the patch stage
-# after the route brings the layout to the current RTL. With an empty patch
-# the two netlists are the same and that stage changes nothing.
-TOP_BASE_ORFS = $(abspath $(TOP_BUILD)/base/orfs)
-
-$(TOP_BUILD)/synth_base.inputs: FORCE
-	@$(call top_stamp,$(sort $(TOP_RTL) $(TILE_RTL)) flow/top/layout_base.patch flow/top/config.mk flow/top/synth_names.tcl flow/top/sources.mk flow/tile/sources.mk constraints/irc_top.sdc)
-
-$(TOP_BUILD)/synth_base.v: $(TOP_BUILD)/synth_base.inputs
-	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	rm -rf $(TOP_BUILD)/base/rtl
-	mkdir -p $(TOP_BUILD)/base
-	cp -r rtl $(TOP_BUILD)/base/rtl
-	if [ -s flow/top/layout_base.patch ]; then patch -s -d $(TOP_BUILD)/base -p1 < flow/top/layout_base.patch; fi
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BASE_ORFS) \
-		RTL_ROOT=$(abspath $(TOP_BUILD)/base) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 clean_synth
-	/usr/bin/time -f "synth_base %e s, %M kB" -a -o $(TOP_BUILD)/logs/times.txt \
-		$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_BASE_ORFS) \
-		RTL_ROOT=$(abspath $(TOP_BUILD)/base) DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=8 \
-		$(TOP_BASE_ORFS)/results/asap7/irc_top/base/1_2_yosys.v
-	cp $(TOP_BASE_ORFS)/results/asap7/irc_top/base/1_2_yosys.v $@
-
 # floorplan, scan flops, tiles, pins, taps, power grid and blockages
-$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth_base.v FORCE
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/scripts/top_floorplan.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
@@ -161,38 +136,8 @@ $(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_final.odb FORCE
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 	$(call top_openroad,route)
 
-# the current RTL's logic in the routed database: the cones of the registers
-# and outputs whose function differs between the base and the current
-# netlist, built from the current one, and the new wires routed
-TOP_LIBERTY_FUNCTIONS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*)
-TOP_PATCH_MODULES = irc_ahb_regs$$irc_top.u_regs:u_regs
-
-$(TOP_BUILD)/patch.tcl: $(TOP_BUILD)/synth_base.v $(TOP_BUILD)/synth.v flow/scripts/netlist_patch.py flow/scripts/netlist_json.sh
-	flow/scripts/netlist_json.sh $(TOP_BUILD)/synth_base.v $(TOP_BUILD)/base_netlist.json $(TOP_LIBERTY_FUNCTIONS)
-	flow/scripts/netlist_json.sh $(TOP_BUILD)/synth.v $(TOP_BUILD)/netlist.json $(TOP_LIBERTY_FUNCTIONS)
-	flow/scripts/netlist_patch.py $(TOP_BUILD)/base_netlist.json $(TOP_BUILD)/netlist.json \
-		--liberty $(TOP_LIBERTY_FUNCTIONS) --out $@ $(foreach module,$(TOP_PATCH_MODULES),--module '$(module)')
-
-$(TOP_BUILD)/patched.inputs: $(TOP_BUILD)/routed.odb $(TOP_BUILD)/patch.tcl FORCE
-	@$(call top_stamp,$< $(TOP_BUILD)/patch.tcl $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_patch.tcl)
-
-# Each run that the router stops with DRT-1231 adds the pins that it names
-# to the list that the next run reroutes, up to five runs. The list stays
-# in the build folder for later runs of the stage.
-$(TOP_BUILD)/patched.odb: $(TOP_BUILD)/patched.inputs
-	mkdir -p $(TOP_BUILD)/reports
-	touch $(TOP_BUILD)/reports/patch_access_pins.txt
-	for attempt in 1 2 3 4 5; do \
-		$(call top_openroad,patch) && exit 0; \
-		grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(TOP_BUILD)/logs/patch.log | cut -d' ' -f3 \
-			| grep -vxF -f $(TOP_BUILD)/reports/patch_access_pins.txt > $(TOP_BUILD)/reports/patch_access_new.txt; \
-		[ -s $(TOP_BUILD)/reports/patch_access_new.txt ] || exit 1; \
-		cat $(TOP_BUILD)/reports/patch_access_new.txt >> $(TOP_BUILD)/reports/patch_access_pins.txt; \
-	done; \
-	exit 1
-
 # nets that the detailed route left with violations, routed again
-$(TOP_BUILD)/cleaned.inputs: $(TOP_BUILD)/patched.odb FORCE
+$(TOP_BUILD)/cleaned.inputs: $(TOP_BUILD)/routed.odb FORCE
 	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route_clean.tcl)
 
 $(TOP_BUILD)/cleaned.odb: $(TOP_BUILD)/cleaned.inputs

@@ -3,7 +3,8 @@
 # below it, so a late enable, such as one that llr_tready steers, misses
 # setup at the gate while the registers have slack. Each such gate gets
 # delay stages ahead of its CLK pin, as many as its enable needs and its
-# registers' launch slack allows, less the margin at both ends.
+# registers' launch slack allows, less the margin at both ends. A gate
+# within the margin of its enable's setup counts as late too.
 proc delay_gates_for_enable {block stage_master stage_delay margin prefix} {
     set master [[ord::get_db] findMaster $stage_master]
     set delayed 0
@@ -13,7 +14,7 @@ proc delay_gates_for_enable {block stage_master stage_delay margin prefix} {
         }
         set name [$inst getName]
         set slack [get_property [get_pins $name/ENA] slack_max]
-        if {$slack eq "" || $slack >= 0} {
+        if {$slack eq "" || $slack >= $margin} {
             continue
         }
         set output [[$inst findITerm GCLK] getNet]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] top_setup.tcl]
 define_corners ss ff
 read_corner_libraries ss SS
 read_corner_libraries ff FF
-read_verilog $build_dir/synth_base.v
+read_verilog $build_dir/synth.v
 link_design irc_top
 read_sdc constraints/irc_top.sdc
 set_dont_use $dont_use

@@ -52,7 +52,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # clock pin is reached 337 ps before the registers' mean, from which the
 # port's budget counts, and it missed setup by 109.9 ps (run top_grt_10).
 # The delay cells are made by odb, so they go in ahead of the full route.
-set gate_enable_margin 10
+# The later hold cells, legalization and extracted wires took 26 ps from
+# the enable of u_merge/u_out_gate/u_icg, which the margin of 10 ps left at
+# -11.7 ps (run top_signoff_06).
+set gate_enable_margin 40
 delay_gates_for_enable [ord::get_db_block] $gate_delay_cell $gate_delay_stage $gate_enable_margin enable_gate_delay
 detailed_placement -max_displacement $max_displacement
 global_connect

@@ -15,6 +15,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 remove_buffers
 buffer_ports
 
+# buffer_ports leaves scan_en, which the functional SDC holds constant,
+# and the repair below then drove six SE pins from the port's own net (run
+# top_signoff_06). Every input without its buffer gets one here, and each
+# input's net is fixed once its buffer is in.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {core_clk fabric_clk}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set name [$bterm getName]
+        set inner [odb::dbNet_create $block "${name}_buffered"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block $port_buffer_master "${name}_port_buffer"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        set box [$bterm getBBox]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "port buffer added: $name, [llength $loads] loads"
+    }
+    $net setDoNotTouch 1
+}
+
 # timing-driven global placement
 # Routability mode inflated the cells until some sat deep over the tiles, and
 # congestion is judged from the global route in the reports instead.

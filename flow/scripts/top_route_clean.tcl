@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
 
 set_thread_count $route_threads
-read_db $build_dir/patched.odb
+read_db $build_dir/routed.odb
 set block [ord::get_db_block]
 
 # violations and signal nets in a report of the router
@@ -69,7 +69,7 @@ proc nets_near {block boxes grow} {
     return $nets
 }
 
-# violations that the detailed route and the patch stage's route left
+# violations that the detailed route left
 # In the crowded centre of the spine the router stopped with a short and a
 # spacing violation that its last thirty passes had not moved (run
 # top_route_06). The signal nets named in its report lose their wires and
@@ -77,7 +77,7 @@ proc nets_near {block boxes grow} {
 # violations remain, every signal net of the cells within 1 um, then 3 um,
 # of them is routed again (3, 132 and 577 nets on the last report of run
 # top_route_06); violations after the third round stop the stage.
-set report $build_dir/reports/patch_drc.rpt
+set report $build_dir/reports/route_drc.rpt
 lassign [router_report $block $report] violations nets
 puts "router violations left: $violations, on [llength $nets] signal nets"
 if {$violations > 0} {

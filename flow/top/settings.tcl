@@ -65,7 +65,11 @@ set scan_swap {
 set scan_exempt {u_core_reset/* u_fabric_reset/*}
 
 # placement
-set place_density 0.6
+# The clock tree, the repairs and the hold cells add 25 to 30 points to the
+# densest 10 um windows of the spine's centre, which reached 91% at the last
+# global route of run top_route_08 and kept the router's last violations.
+# The spine is under a fifth full, so the centre is spread further.
+set place_density 0.45
 set max_displacement {80 80}
 set min_routing_layer M2
 set max_routing_layer M7

@@ -44,8 +44,10 @@ set macro_repeater_limit 60
 
 # output streams whose registers are held near their mean clock arrival:
 # at most this far from it, ps, and moved only to clock nets this close, um
+# At 30 ps the LLR registers' skew read 50.55 ps after the route against the
+# limit of 50 (run top_signoff_06).
 set port_skew_streams {llr_*}
-set port_skew_target 30
+set port_skew_target 20
 set port_skew_reach 40
 
 # timing repair margins, ps
