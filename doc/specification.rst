@@ -46,9 +46,7 @@ Changes after the freeze:
 * The AHB-Lite slave then keeps every data phase that waits in the fabric
   reset until the release and performs it, whatever the state of the core,
   for three bench cases in which such a transfer was lost or completed
-  inside the reset. This is the layout base's only difference from the
-  current RTL, and the routed top takes it through the patch stage
-  (section Clocking).
+  inside the reset.
 
 Data flow
 ---------
@@ -452,6 +450,16 @@ spine holds the ingress, the dealer's root, the end of the reduction, the
 inverter and the merge. The distribution, reduction and broadcast buses run
 along the spine on M4 and M6, with a register stage at every column.
 
+The spine is under a fifth full, but its cells gather at the centre. They
+are placed at a target density of 45%, because the clock tree, the repairs
+and the hold cells add 25 to 30 points to the densest 10 um windows there,
+and windows at 91% before the route held the router's last violations at
+a target of 60% (run top_route_08). Every input but the two clocks meets a
+buffer at its pin, and the net between them is fixed for the rest of the
+flow, so that no repair drives logic from the pin. The flow's port
+buffering leaves ``scan_en`` and ``test_mode``, which the functional SDC
+holds constant, so the placement stage buffers them itself.
+
 The tile routes signals on M1 to M5. Its pins lie on the spine edge on M5 in
 the order of the spine's buses. The top routes signals on M1 to M7, and M8
 and M9 carry power.
@@ -549,10 +557,12 @@ tree below it, so a late enable misses the gating check while the
 registers have slack. Clone 4 of the merge's skid gate stands by the
 ``llr_tready`` pin, was clocked 337 ps before the registers' mean arrival,
 from which the port's budget counts, and missed by 109.9 ps (run
-top_grt_10). Each gate whose enable misses setup gets a chain of BUFx24
-stages (about 27 ps each at SS) ahead of its clock pin, enough for its
-enable and 10 ps more, as far as its registers' launch slack allows less
-10 ps. The hold misses that the later clock makes at those registers are
+top_grt_10). Each gate whose enable has less than 40 ps of setup slack
+gets a chain of BUFx24 stages (about 27 ps each at SS) ahead of its clock
+pin, enough for 40 ps of slack, as far as its registers' launch slack
+allows less 40 ps. The margin covers what the later hold cells,
+legalization and extracted wires take, 26 ps on the merge's output gate
+in run top_signoff_06. The hold misses that the later clock makes at those registers are
 repaired in the incremental round.
 
 The tree builder does not hold its cluster diameter on the registers'
@@ -562,11 +572,12 @@ every clock net that a buffer or a gate drives are cut into groups no wider
 than 40 um, first along x and then along y, and each group gets a BUFx12f
 at its centre, with repeaters at most 60 um apart where the group lies
 farther than that from the driver. A register of the LLR stream that is
-clocked more than 30 ps from the stream's mean then moves to the ungated
+clocked more than 20 ps from the stream's mean then moves to the ungated
 clock net within 40 um whose registers are clocked nearest that mean, after
 the tree and again after the second balancing, since ``llr_tvalid`` missed
 the port-skew limit of 50 ps by up to 31 ps (runs top_signoff_02,
-top_cts_04). The scan stitching after placement puts each synchronizer's
+top_cts_04), and by 0.55 ps with the registers held within 30 ps (run
+top_signoff_06). The scan stitching after placement puts each synchronizer's
 second stage directly behind its first stage, so that the first stage
 feeds nothing else.
 
@@ -597,30 +608,7 @@ The top's detailed route stops after its 33rd pass, because run top_route_06
 reached 2 violations in its 32nd pass and spent more than two hours of
 later passes without removing them.
 
-The stages up to the detailed route are built from the layout base: the
-RTL that ``flow/top/layout_base.patch`` makes of the current sources,
-synthesized alone (``build/top/synth_base.v``). The patch stage
-(``flow/scripts/top_patch.tcl``) then brings the routed top to the
-current RTL, whose netlist ``build/top/synth.v`` is the one that sign-off
-compares. ``flow/scripts/netlist_patch.py`` simulates both netlists of each
-listed module on the same random values of their registers, inputs and
-outputs (65,536 values each) and takes the new netlist's cone of every
-register input and output whose values differ. A signal of that cone that
-the base already carries is taken from the database where the old cone
-read it, so that its hold cells stay, and only the rest becomes new cells.
-A register that the new netlist drops leaves its scan chain, whose link
-takes the register's own scan input. Cells left without loads are removed,
-the new cells are legalized with every other cell locked, and the touched
-nets are routed again over the kept wiring by a detailed route of four
-passes. The edits run inside the global router's incremental mode, since
-nets created before it starts get no guides and stay unrouted. The router
-can stop with DRT-1231 on a pin of an untouched scan-enable net whose
-access point the kept wires cover; the make rule then adds that pin to a
-list, whose nets lose their wires too, and runs the stage again. Modules that are not listed must be the same in both netlists, and
-a register that only the new netlist holds stops the stage. With an empty
-patch file the two netlists are the same and the stage changes nothing.
-
-Violations that the patch stage's route leaves are cleared by a stage of
+Violations that the detailed route leaves are cleared by a stage of
 their own (``flow/scripts/top_route_clean.tcl``). Each signal net that the
 router's last report names loses its wires and is routed again by a
 second detailed route over the kept wiring. Where violations remain,
