@@ -117,7 +117,7 @@ $(TOP_BUILD)/grt_repaired.odb: $(TOP_BUILD)/grt_repaired.inputs
 # scan_en in shift mode, slew and late clock-gate enables repaired, then a
 # full route
 $(TOP_BUILD)/grt_full.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/shift_timing.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl flow/scripts/port_registers.tcl flow/scripts/top_grt_full.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/shift_timing.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl flow/scripts/top_grt_full.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt_full.odb: $(TOP_BUILD)/grt_full.inputs
 	$(call top_openroad,grt_full)

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] shift_timing.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 source [file join [file dirname [info script]] gate_skew.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
 
 define_corners ss ff
 read_corner_libraries ss SS
@@ -58,10 +57,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # -11.7 ps (run top_signoff_06).
 set gate_enable_margin 40
 delay_gates_for_enable [ord::get_db_block] $gate_delay_cell $gate_delay_stage $gate_enable_margin enable_gate_delay
-
-# LLR registers beside their port drivers, ahead of the full route
-set port_register_reach 20
-pull_port_registers [ord::get_db_block] llr_* $port_register_reach
 detailed_placement -max_displacement $max_displacement
 global_connect
 global_route -congestion_iterations 50 -verbose \

@@ -456,20 +456,32 @@ foreach bterm [$block getBTerms] {
     $driver setLocation $x $spine_south
 
     # the register and its output inverter follow the buffer
+    # The repair inside timing-driven placement leaves buffers between the
+    # register and the inverter, behind which 85 of the 146 registers stayed
+    # where the placer put them, some in the channels at the die's south edge
+    # (run top_route_09). Those buffers go.
     set stage $driver
-    for {set depth 0} {$depth < 2} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set input [[$stage findITerm A] getNet]
-        set source ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set source [$iterm getInst]
-            }
+        set output [$input getFirstOutput]
+        if {$output eq "NULL"} {
+            break
         }
-        if {$source eq "" || ![regexp {^(INV|BUF|SDFH)} [[$source getMaster] getName]]} {
+        set source [$output getInst]
+        set master [[$source getMaster] getName]
+        if {$stage ne $driver && [string match BUF* $master] && [llength [$input getITerms]] == 2} {
+            set upstream [[$source findITerm A] getNet]
+            [$stage findITerm A] disconnect
+            odb::dbInst_destroy $source
+            odb::dbNet_destroy $input
+            [$stage findITerm A] connect $upstream
+            continue
+        }
+        if {![regexp {^(INV|BUF|SDFH)} $master]} {
             break
         }
         $source setLocation $x $spine_south
-        if {[string match SDFH* [[$source getMaster] getName]]} {
+        if {[string match SDFH* $master]} {
             break
         }
         set stage $source
