@@ -458,7 +458,12 @@ a target of 60% (run top_route_08). Every input but the two clocks meets a
 buffer at its pin, and the net between them is fixed for the rest of the
 flow, so that no repair drives logic from the pin. The flow's port
 buffering leaves ``scan_en`` and ``test_mode``, which the functional SDC
-holds constant, so the placement stage buffers them itself.
+holds constant, so the placement stage buffers them itself. Each LLR
+port's buffer is a BUFx12f at the spine's south edge above its pin, so
+that it alone drives the wire over the south row, and the output register
+and its inverter stand beside it, since the inverter is too weak for the
+wire from the merge. Buffers that the repair inside placement put between
+the register and the inverter are removed.
 
 The tile routes signals on M1 to M5. Its pins lie on the spine edge on M5 in
 the order of the spine's buses. The top routes signals on M1 to M7, and M8
