@@ -551,6 +551,15 @@ with propagated clocks after it.
      - none
      - drc, lvs, routing pass
      - SIGNOFF OPEN: size; the figures of tile_signoff_06
+   * - top_route_09
+     - irc_top
+     - new layout of the current RTL (RTL of 98bdd6d): placement density 0.45, port buffers, clock-gate enable margin 40 ps, port-skew target 20 ps; first attempt to the last repair round before the route, second (LLR registers beside their pins) stopped in the global route's hold repair
+     - -31.4 (first attempt, global route, ``llr_tdata[12]``); second attempt -0.8 at placement, -38.1 at global route after setup repair
+     - -54.8 (first attempt)
+     - +1.0 (first attempt); second attempt -75.4 after 3,440 hold iterations (4,325 endpoints, tile inputs)
+     - none
+     - not run
+     - first attempt 76,983 cells, 313 SLVT (0.41%); densest 10 um spine window 48% at placement (63% at 0.6)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -562,4 +571,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9".

@@ -17,25 +17,26 @@ segments, 63 bubble-only beats before a segment's end, AHB-Lite at the
 fabric reset's edges, SEG_ERR after a core reset, and TURNAROUND), and at
 commit `98bdd6d` the AHB-Lite slave keeps every data phase that waits in
 the fabric reset until the release and then performs it. The shift mode
-times `scan_en` at both levels. The tile, whose RTL did not change, was
-rebuilt and run through sign-off (run tile_signoff_06), and run again on
-the current RTL (run tile_signoff_07, the same figures): SIGNOFF OPEN,
-every check passing but size. The top was laid out from the RTL of
-`939a8ed` (run top_route_08), and the AHB-Lite change was carried into
-the routed database by a patch stage, whose netlist sign-off proves equal
-to the current RTL (equiv and rtl pass). Its full sign-off run
-(top_signoff_06) ends SIGNOFF FAIL. That run started before the bench
-vectors were generated, so design, bench, coverage, mutants, gatesim,
-power and ir failed on missing files. Separate runs on the same databases
-pass all seven. The design's own misses are setup (-11.7 ps at SS on the
-merge's clock-gate enable, -27.1 ps in shift mode at
-`u_tile[11]/scan_en`), hold at the ingress's RE port registers (-92.9 ps
-at FF on 13 endpoints), slew on two pins, `scan_en` without a port buffer,
-port skew 0.55 ps over its limit, and 15 router violations in one window
-beside the ingress (routing, LVS shorts, drc). levels fails because the
-tile's sign-off then on file predated the spine's RTL changes; after run
-tile_signoff_07 it stays open only because the tile is open on size. Each
-miss is a row in `signoff/pending`.
+times `scan_en` at both levels. The tile, whose RTL did not change, is
+SIGNOFF OPEN on size alone (runs tile_signoff_06 and tile_signoff_07).
+
+The top's figures below still come from its last sign-off run
+(top_signoff_06, SIGNOFF FAIL), on the layout of run top_route_08 carried
+to the current RTL by a patch stage. That layout missed figures that the
+top had met before the RTL repairs: setup (-11.7 ps at SS on the merge's
+clock-gate enable), hold at the ingress's RE port registers (-92.9 ps at
+FF, -90.8 ps at SS), port skew (50.55 ps), the `scan_en` port buffer and
+15 router violations beside the ingress (routing, LVS shorts, drc). A new
+layout of the current RTL, with the causes of those misses mended in the
+flow (placement density, port buffers, clock-gate enable margin, port-skew
+target, LLR port registers beside their pins), was started as run
+top_route_09 and has not reached the detailed route. Its first attempt
+ended the last repair round before the route at -31.4 ps on the LLR
+outputs, whose registers placement had left away from their pins. Its
+second attempt, with those registers beside their pins, was stopped in
+the global route's hold repair at -75.4 ps on the tiles' RE inputs,
+where the dealer's gated registers are clocked ahead of the tiles' clock
+pins. Each miss of top_signoff_06 stays a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -85,14 +86,20 @@ the self-checking top-level bench; coverage above 90% at both levels and
 the mutant quotas, in CI; the four-state reset check; constraints for both
 levels and both modes; the flow stages from synthesis to GDS and views for
 both levels (`make tile-final tile-views`, `make top-final handoff`),
-which both levels have run through, and the patch stage that carries an
-RTL change into the routed top; the tile's sign-off, open only on size;
+which both levels have run through; the tile's sign-off, open only on size;
 the top's 32 scan chains and the scan shift simulation; the own checks of
 flat timing, skew, SLVT share, channels, outline, cell count and summed IR
 drop (`make signoff-own`); and CI.
 
 Open:
 
+- The new layout of the current RTL (run top_route_09) has not reached
+  the detailed route: hold repair at the global route did not converge
+  (-75.4 ps after 3,440 iterations at `u_tile[0]/re_data[236]`), since the
+  dealer's gated registers that feed the tiles are clocked about 66 ps
+  before the tiles' clock pins, which carry eight delay and alignment
+  stages. Balancing those registers against the tiles' pins is the next
+  step, then the route and one full sign-off run.
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
   pass in separate runs on the same databases, but no single full run
@@ -109,9 +116,10 @@ Open:
   5% derate, reaches the port registers up to 113 ps after the ports'
   reference register. Those buffers crowd the ingress, legalization moved
   cells by up to 69 um there, and the three registers' D pins were left
-  with slews of about 0.6 to 0.7 ns at global route. A fix needs room for
-  them, such as a lower placement density in the ingress and the
-  inverter. No stage after detailed routing adds hold cells.
+  with slews of about 0.6 to 0.7 ns at global route. The flow now places
+  the spine at a density of 0.45 to leave room for them (run
+  top_route_09, which has not been routed). No stage after detailed routing adds
+  hold cells.
 - Routing: 15 router violations (10 shorts, 5 spacing) in one window at x
   338 to 355 um, y 132 to 139 um, where the inverter's cells cover up to
   90% beside the ingress; they fail routing, LVS (shorts) and drc. The
@@ -162,16 +170,22 @@ It generates the vectors, runs the model check, then in parallel the
 function checks of both levels (`signoff run --only
 lock,design,bench,coverage,mutants`), and the tile flow through placement
 with its floorplan check, `signoff run --early` on the placed tile and on the
-top's synthesized netlist. It took 22 minutes on four cores of this
-build machine at commit `0775356`, beside the top's Vt-swap, final and
-sign-off runs, against the 20 aimed at (18 minutes alone at commit
+top's synthesized netlist. It took 24 minutes on four cores of this
+build machine at commit `dbbcff2`, beside the top's clock-tree and
+global-route stages, against the 20 aimed at (18 minutes alone at commit
 `a457a07`).
 
 Other targets: `make unit`, `make bench`, `make xcheck` (and
 `xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
-`make top-place`, `make top-patch`, `make top-final handoff`, `make scan-shift`,
+`make top-place`, `make top-final handoff`, `make scan-shift`,
 `make signoff-own`, and `make signoff`, which rebuilds both levels from a
 clean checkout to GDS and runs `signoff` and the own checks.
+
+The patch stage that carried an RTL change into a routed top
+(`flow/scripts/top_patch.tcl`, `netlist_patch.py` and `netlist_json.sh`,
+with `flow/top/layout_base.patch`) is kept but is not part of the build or
+CI, since the top is laid out from the current RTL again. Its make rules
+are those of commit `4836a2c`.
 
 Tools: `signoff` (the project's sign-off command, installed on the machine),
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
