@@ -115,14 +115,27 @@ to tile 0, and the two clocks part at the tree's root::
     slack                      -115.4 ps
 
 Tile 0's clock pin carries eight BUFx24 delay and alignment stages (about
-128 ps), which align the tiles' registers with the spine's ungated
-registers, while the dealer's gated registers that feed it are clocked
-66 ps before the pin. The clock tree of this attempt differs from the
-first attempt's: 45 of 141 late clock gates were moved up the tree (1 of
-139 before) and hold repair at the clock tree inserted 6,513 buffers
-(4,284 before). The registers that drive the tiles' inputs need to be
-balanced against the tiles' clock pins, not only against the spine's
-mean, before the global route can repair hold in its iteration budget.
+128 ps), while the dealer's gated registers that feed it are clocked 66 ps
+before the pin. The stage logs show where the stages came from. At the
+clock tree the tiles' registers arrived 41 ps before the spine's ungated
+registers, and every tile's pin got one to three stages. On the balance
+stage's first global route ``u_tile[1]/core_clk`` came out the latest pin
+by 114 to 159 ps, and that stage delays every other tile's pin up to the
+latest one::
+
+    u_tile\[0\]/core_clk: 114.0 ps ahead of the latest, 4 delay stages
+    u_tile\[6\]/core_clk: 159.3 ps ahead of the latest, 6 delay stages
+    early irc_tile clock pins delayed: 11 of 12, latest 1179.9 ps
+    ungated registers at 1296.8 ps, irc_tile registers at 1424.1 ps (pins plus 260.3 ps)
+
+So the tiles' registers ended 127 ps after the spine's ungated registers,
+and every path from the spine into a tile lost that much hold. The
+balance stage has to align each tile's pin with the spine's registers
+rather than with the latest tile, and the cause of tile 1's late pin on
+the route has to be found. The clock tree of this attempt also differs
+from the first attempt's in other ways: 45 of 141 late clock gates were
+moved up the tree (1 of 139 before), and hold repair at the clock tree
+inserted 6,513 buffers (4,284 before).
 
 Not run
 -------

@@ -35,8 +35,8 @@ ended the last repair round before the route at -31.4 ps on the LLR
 outputs, whose registers placement had left away from their pins. Its
 second attempt, with those registers beside their pins, was stopped in
 the global route's hold repair at -75.4 ps on the tiles' RE inputs,
-where the dealer's gated registers are clocked ahead of the tiles' clock
-pins. Each miss of top_signoff_06 stays a row in `signoff/pending`.
+because the balance stage had clocked the tiles' registers 127 ps after
+the spine's. Each miss of top_signoff_06 stays a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -95,10 +95,11 @@ Open:
 
 - The new layout of the current RTL (run top_route_09) has not reached
   the detailed route: hold repair at the global route did not converge
-  (-75.4 ps after 3,440 iterations at `u_tile[0]/re_data[236]`), since the
-  dealer's gated registers that feed the tiles are clocked about 66 ps
-  before the tiles' clock pins, which carry eight delay and alignment
-  stages. Balancing those registers against the tiles' pins is the next
+  (-75.4 ps after 3,440 iterations at `u_tile[0]/re_data[236]`). On the
+  balance stage's first global route tile 1's clock pin came out 114 to
+  159 ps after the others, that stage delayed every other tile's pin up
+  to it, and the tiles' registers then arrived 127 ps after the spine's.
+  Aligning each tile with the spine's registers in that stage is the next
   step, then the route and one full sign-off run.
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
