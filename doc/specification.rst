@@ -524,8 +524,13 @@ clock nets on M6 and M7 made setup 41 ps worse at that route and left hold
 unchanged (run top_grt_05). The flow therefore balances the top's tree a
 second time in a stage of its own: it routes the top globally, moves the
 late gates up, removes the buffers that they leave without a load, delays
-early gates and tile clock pins against the same thresholds, and writes a
-database. Done in the session that repairs, these odb edits left the
+early gates against the same threshold, aligns each tile's clock pin with
+the ungated registers' mean less the tile's insertion delay, and writes a
+database. An early pin gets BUFx24 stages, and a late one loses the delay
+stages that the clock-tree stage put ahead of it. Aligned with the latest
+tile instead, every tile followed one pin that the route had made 114 to
+159 ps late, and the tiles' registers arrived 127 ps after the spine's
+(run top_route_09). Done in the session that repairs, these odb edits left the
 parasitics estimator in a state in which ``repair_design`` stops (EST-0104,
 run top_grt_06). In run top_grt_07, whose tree was built against the routed
 tile's views, the first global route read hold -56.4 ps before the stage

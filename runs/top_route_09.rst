@@ -137,9 +137,28 @@ from the first attempt's in other ways: 45 of 141 late clock gates were
 moved up the tree (1 of 139 before), and hold repair at the clock tree
 inserted 6,513 buffers (4,284 before).
 
+Balance stage aligned with the spine's registers
+------------------------------------------------
+
+The balance stage now aligns each tile's clock pin with the ungated
+registers' mean less the tile's insertion delay (260.3 ps), adding BUFx24
+stages ahead of early pins and removing the clock-tree stage's delay
+stages ahead of late ones (flow of the commit that follows this record's
+first form). Run again on the second attempt's clock tree::
+
+    u_tile\[1\]/core_clk at 1179.9 ps, target 1036.5 ps, -4 delay stages
+    u_tile\[6\]/core_clk at 1020.6 ps, target 1036.5 ps, +1 delay stages
+    ungated registers at 1296.8 ps, tiles' registers at 1300.8 ps (mean pin plus 260.3 ps)
+
+The tiles' registers now arrive 4.0 ps after the spine's, against 127.3 ps
+before. On the global-route stage's first route and the port budgets read
+from it, hold read -54.5 ps before any repair, against -91.2 ps in the
+first attempt at the same point, and setup -66.4 ps. That stage was still
+repairing when this record was written, and its result was not read.
+
 Not run
 -------
 
-The stages after the global route's repair, the detailed route, the
-final stages and a sign-off run. The misses of run top_signoff_06 stay in
+The global route's repair on the realigned tree and the stages after it,
+the detailed route, the final stages and a sign-off run. The misses of run top_signoff_06 stay in
 ``signoff/pending``, and no figure of this run replaces them.

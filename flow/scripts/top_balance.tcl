@@ -43,9 +43,61 @@ set block [ord::get_db_block]
 advance_late_gates $block core_clk $gate_late_threshold
 remove_unloaded_clock_buffers $block
 estimate_parasitics -global_routing
-delay_early_macros $block $tile_master core_clk $gate_early_threshold $macro_delay_cell $macro_delay_stage route_macro_delay
+
+# tiles aligned with the spine's registers
+# Aligned with the latest tile, as at the clock tree, every tile followed
+# u_tile[1], whose pin came out 114 to 159 ps after the others on this
+# route, and the tiles' registers arrived 127 ps after the spine's ungated
+# registers (run top_route_09). Each tile's pin is aligned with their mean
+# less the tile's insertion delay: an early pin gets delay stages, and a
+# late one loses the delay stages that the clock-tree stage put ahead of it.
 set tile_insertion [view_insertion_delay $tile_views/${tile_master}_ss.lib]
-delay_macros_to_registers $block $tile_master core_clk core_clk $tile_insertion $macro_align_threshold $macro_delay_cell $macro_delay_stage route_macro_align
+sta::worst_slack_cmd max
+set registers [mean_register_arrival [clock_leaf_pins [[$block findBTerm core_clk] getNet]]]
+set tile_target [expr {$registers - $tile_insertion}]
+set macro_master [[ord::get_db] findMaster $macro_delay_cell]
+set aligned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+        continue
+    }
+    set clock_pin [$inst findITerm core_clk]
+    set arrival [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]
+    set early [expr {$tile_target - $arrival}]
+    set stages [expr {int(round(abs($early) / $macro_delay_stage))}]
+    set changed 0
+    if {$early > $macro_align_threshold} {
+        delay_clock_pin $block $clock_pin $macro_master [expr {max(1, $stages)}] "route_macro_align_$aligned"
+        set changed [expr {max(1, $stages)}]
+    } elseif {$early < -$macro_align_threshold} {
+        while {$changed > -$stages} {
+            set net [$clock_pin getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![regexp {^macro_(delay|align)_} [$driver getName]] || [llength [$net getITerms]] != 2} {
+                break
+            }
+            set upstream [[$driver findITerm A] getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            $clock_pin connect $upstream
+            incr changed -1
+        }
+    }
+    puts [format "%s/core_clk at %.1f ps, target %.1f ps, %+d delay stages" [$inst getName] $arrival $tile_target $changed]
+    incr aligned
+}
+estimate_parasitics -global_routing
+set tile_sum 0.0
+set tile_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        set tile_sum [expr {$tile_sum + [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise]}]
+        incr tile_count
+    }
+}
+puts [format "ungated registers at %.1f ps, tiles' registers at %.1f ps (mean pin plus %.1f ps)" \
+    $registers [expr {$tile_sum / $tile_count + $tile_insertion}] $tile_insertion]
 delay_early_gates $block core_clk $gate_early_threshold $gate_delay_cell $gate_delay_stage route_gate_delay
 move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
 detailed_placement -max_displacement $max_displacement

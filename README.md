@@ -99,8 +99,10 @@ Open:
   balance stage's first global route tile 1's clock pin came out 114 to
   159 ps after the others, that stage delayed every other tile's pin up
   to it, and the tiles' registers then arrived 127 ps after the spine's.
-  Aligning each tile with the spine's registers in that stage is the next
-  step, then the route and one full sign-off run.
+  That stage now aligns each tile with the spine's registers (4.0 ps
+  apart, and hold -54.5 ps before repair at the next stage's first route);
+  the global route's repair on that tree, the detailed route and one full
+  sign-off run are next.
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
   pass in separate runs on the same databases, but no single full run
