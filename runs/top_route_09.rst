@@ -143,8 +143,8 @@ Balance stage aligned with the spine's registers
 The balance stage now aligns each tile's clock pin with the ungated
 registers' mean less the tile's insertion delay (260.3 ps), adding BUFx24
 stages ahead of early pins and removing the clock-tree stage's delay
-stages ahead of late ones (flow of the commit that follows this record's
-first form). Run again on the second attempt's clock tree::
+stages ahead of late ones (commit ``a169baa``). Run again on the second
+attempt's clock tree::
 
     u_tile\[1\]/core_clk at 1179.9 ps, target 1036.5 ps, -4 delay stages
     u_tile\[6\]/core_clk at 1020.6 ps, target 1036.5 ps, +1 delay stages
