@@ -128,13 +128,15 @@ scan-shift-fault:
 
 # sign-off of both levels from a clean checkout: the tile to GDS and its
 # views, the top against them, then the signoff command on each level and
-# the project's own checks. Every step runs, and the target fails at the end
-# if any of them failed.
+# the project's own checks. Every step runs, whether or not an earlier one
+# failed, so that a failed top build leaves the tile's sign-off standing
+# (the top's sign-off then fails for want of its files), and the target
+# fails at the end if any step failed.
 signoff:
-	$(MAKE) vectors
-	$(MAKE) tile-final tile-views
-	$(MAKE) top-final handoff TOP_TILE_VIEWS=build/tile/views
 	@status=0; \
+	$(MAKE) vectors || status=1; \
+	$(MAKE) tile-final tile-views || status=1; \
+	$(MAKE) top-final handoff TOP_TILE_VIEWS=build/tile/views || status=1; \
 	signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) signoff-own || status=1; \

@@ -131,7 +131,7 @@ $(TOP_BUILD)/grt_final.odb: $(TOP_BUILD)/grt_final.inputs
 
 # detailed route and fill
 $(TOP_BUILD)/routed.inputs: $(TOP_BUILD)/grt_final.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route.tcl)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/route_checks.tcl flow/scripts/top_route.tcl)
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 	$(call top_openroad,route)
@@ -146,7 +146,7 @@ $(TOP_BUILD)/cleaned.odb: $(TOP_BUILD)/cleaned.inputs
 # scan order, slew and hold repaired on the extracted wires, the touched
 # nets routed again
 $(TOP_BUILD)/repaired.inputs: $(TOP_BUILD)/routed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_repair.tcl flow/scripts/flow_checks.tcl flow/scripts/port_clocks.tcl flow/scripts/shift_timing.tcl flow/scripts/top_repair.tcl flow/scripts/top_repair_route.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_repair.tcl flow/scripts/flow_checks.tcl flow/scripts/clock_pins.tcl flow/scripts/port_clocks.tcl flow/scripts/shift_timing.tcl flow/scripts/top_repair.tcl flow/scripts/top_repair_route.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
 	$(call top_openroad,repair)

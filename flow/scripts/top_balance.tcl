@@ -100,6 +100,11 @@ puts [format "ungated registers at %.1f ps, tiles' registers at %.1f ps (mean pi
     $registers [expr {$tile_sum / $tile_count + $tile_insertion}] $tile_insertion]
 delay_early_gates $block core_clk $gate_early_threshold $gate_delay_cell $gate_delay_stage route_gate_delay
 move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
+# A port register that was the only load of its clock leaf leaves the
+# leaf's buffers driving nothing. Their output nets would keep this stage's
+# guides, which no later global route replaces, since the router skips a
+# net of one pin, and the detailed router stops on such a net (DRT-0222).
+remove_unloaded_clock_buffers $block
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. top settings_route.tcl]
 source [file join [file dirname [info script]] .. top settings_repair.tcl]
 source [file join [file dirname [info script]] flow_checks.tcl]
 source [file join [file dirname [info script]] shift_timing.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
 source [file join [file dirname [info script]] port_clocks.tcl]
 
 define_corners ss ff
@@ -116,6 +117,8 @@ puts "synchronizers relinked in the scan chains: $relinked"
 # port registers clocked off their stream's mean
 report_worst_slack -max -digits 1
 move_port_registers_to_mean $block $port_skew_streams $port_skew_target $port_skew_reach
+# buffers of a leaf whose only load was a moved register
+remove_unloaded_clock_buffers $block
 
 # slew and capacitance on the extracted wires
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose

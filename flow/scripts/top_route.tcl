@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 source [file join [file dirname [info script]] .. top settings_cts.tcl]
 source [file join [file dirname [info script]] .. top settings_route.tcl]
+source [file join [file dirname [info script]] route_checks.tcl]
 
 set_thread_count $route_threads
 read_db $build_dir/grt_final.odb
 if {![grt::have_routes]} {
     error "grt_final.odb holds no global routes"
 }
+check_single_pin_guides [ord::get_db_block]
 
 # detailed route
 # Run top_route_06 reached 2 violations in its 32nd pass and then spent more
