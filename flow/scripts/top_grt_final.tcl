@@ -27,13 +27,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # setup and hold after the full route, routed incrementally
+# Setup repair here removes no buffers. The incremental router joins the
+# routes of the two nets that a removed buffer stood between and keeps the
+# union, with repeated segments, without routing the net again; a chain of
+# removed hold buffers left one net with 185 guides, 151 of them repeats,
+# whose estimated wires gave 578.5 ps of slew at SS against 320 ps.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells $fast_vt_cells]
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 set_dont_use [get_lib_cells $fast_vt_cells]
 raise_tile_capture_hold_margin [ord::get_db_block] $tile_master $tile_capture_hold_uncertainty $tile_capture_depth
 raise_tile_input_hold_margin $tile_master $tile_capture_hold_uncertainty
