@@ -530,7 +530,14 @@ database. An early pin gets BUFx24 stages, and a late one loses the delay
 stages that the clock-tree stage put ahead of it. Aligned with the latest
 tile instead, every tile followed one pin that the route had made 114 to
 159 ps late, and the tiles' registers arrived 127 ps after the spine's
-(run top_route_09). Done in the session that repairs, these odb edits left the
+(run top_route_09). The stage then moves the LLR port registers between
+clock leaves, as the clock-tree stage does, and removes once more the
+buffers left without a load. A register that was the only load of its
+leaf left two buffers driving nothing, and their output net kept the
+stage's guides: the global router skips a net of one pin, so no later
+route replaced them, and the detailed router stopped on that net
+(DRT-0222, run top_route_10). The route stage therefore checks before it
+starts that no net of fewer than two pins carries guides. Done in the session that repairs, these odb edits left the
 parasitics estimator in a state in which ``repair_design`` stops (EST-0104,
 run top_grt_06). In run top_grt_07, whose tree was built against the routed
 tile's views, the first global route read hold -56.4 ps before the stage
@@ -557,8 +564,14 @@ shift mode and slew with ``scan_en`` freed, delays the clock gates whose
 enable misses setup, legalizes and routes the top in full. The second
 (``flow/scripts/top_grt_final.tcl``) repairs slew, setup, and hold in both
 modes inside the incremental mode, legalizes, and then repairs slew once
-more, because legalizing the hold cells in the inverter's crowded windows
-moved a few cells by up to 50 um and the wires so made cost 188 ps of
+more. Its setup repair removes no buffers: for a removed buffer the
+incremental router joins the routes of the two nets that it stood between
+and keeps their union, repeated segments included, without routing the
+net again, and a chain of removed hold buffers so left one net with 151
+repeated guides, whose estimated wire gave 578.5 ps of slew at SS
+against 320 ps (run top_route_10). It repairs slew once more because
+legalizing the hold cells in the inverter's crowded windows moved a few
+cells by up to 50 um and the wires so made cost 188 ps of
 setup (run top_route_08). A second setup repair at that point stopped the
 router (GRT-0228).
 

@@ -560,6 +560,24 @@ with propagated clocks after it.
      - none
      - not run
      - first attempt 76,983 cells, 313 SLVT (0.41%); densest 10 um spine window 48% at placement (63% at 0.6)
+   * - tile_signoff_08
+     - irc_tile
+     - full sign-off of the tile built from an empty folder on the flow of 2f90b1d (``signoff run signoff/irc_tile.toml -j 5 --record``)
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - drc, lvs, routing pass
+     - SIGNOFF OPEN: size (25 passed); the 15 recorded figures equal those of tile_signoff_06, so ``runs/signoff.csv`` did not change
+   * - top_route_10
+     - irc_top
+     - both levels from an empty folder; attempt A (flow of 2f90b1d) to the last repair round before the route, which reproduced DRT-0222 and the 578.5 ps slew miss; attempt B (fixes ea00e20, fda612d) past the detailed route's guide processing, route not finished
+     - -4.4 (attempt A, last round before the route); +1.6 (attempt B)
+     - -4.4 (attempt A)
+     - +3.6 (attempt A); +4.8 (attempt B), no slew miss
+     - none
+     - not run
+     - attempt A 76,376 cells, 315 SLVT (0.41%); shift mode -126.3 at ``scan_en``
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -571,4 +589,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder".

@@ -18,7 +18,9 @@ fabric reset's edges, SEG_ERR after a core reset, and TURNAROUND), and at
 commit `98bdd6d` the AHB-Lite slave keeps every data phase that waits in
 the fabric reset until the release and then performs it. The shift mode
 times `scan_en` at both levels. The tile, whose RTL did not change, is
-SIGNOFF OPEN on size alone (runs tile_signoff_06 and tile_signoff_07).
+SIGNOFF OPEN on size alone (runs tile_signoff_06 and tile_signoff_07,
+and tile_signoff_08 on the tile built from an empty folder at `2f90b1d`,
+with the same figures).
 
 The top's figures below still come from its last sign-off run
 (top_signoff_06, SIGNOFF FAIL), on the layout of run top_route_08 carried
@@ -29,14 +31,20 @@ FF, -90.8 ps at SS), port skew (50.55 ps), the `scan_en` port buffer and
 15 router violations beside the ingress (routing, LVS shorts, drc). A new
 layout of the current RTL, with the causes of those misses mended in the
 flow (placement density, port buffers, clock-gate enable margin, port-skew
-target, LLR port registers beside their pins), was started as run
-top_route_09 and has not reached the detailed route. Its first attempt
-ended the last repair round before the route at -31.4 ps on the LLR
-outputs, whose registers placement had left away from their pins. Its
-second attempt, with those registers beside their pins, was stopped in
-the global route's hold repair at -75.4 ps on the tiles' RE inputs,
-because the balance stage had clocked the tiles' registers 127 ps after
-the spine's. Each miss of top_signoff_06 stays a row in `signoff/pending`.
+target, LLR port registers beside their pins), has not been routed: run
+top_route_09 stopped before the detailed route. Built from an empty
+folder at commit `2f90b1d` (run top_route_10), `make signoff` stopped at
+the top's detailed route (DRT-0222) on a clock buffer that the balance
+stage had left driving nothing, after the last repair round before the
+route had left one slew miss (578.5 ps against 320 ps) on a net whose
+route the incremental router had joined from removed buffers. Both causes
+are mended in the flow (commits `ea00e20` and `fda612d`), and `make
+signoff` now runs every step whether or not an earlier one failed. The
+top built with those fixes (flow of `fda612d`, same run) ended the last
+repair round before the route at setup +1.6 ps and hold +4.8 ps with no
+slew miss, and its detailed route passed the point where the earlier one
+stopped; that route has not ended, and no sign-off run has read it. Each
+miss of top_signoff_06 stays a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -93,16 +101,12 @@ drop (`make signoff-own`); and CI.
 
 Open:
 
-- The new layout of the current RTL (run top_route_09) has not reached
-  the detailed route: hold repair at the global route did not converge
-  (-75.4 ps after 3,440 iterations at `u_tile[0]/re_data[236]`). On the
-  balance stage's first global route tile 1's clock pin came out 114 to
-  159 ps after the others, that stage delayed every other tile's pin up
-  to it, and the tiles' registers then arrived 127 ps after the spine's.
-  That stage now aligns each tile with the spine's registers (4.0 ps
-  apart, and hold -54.5 ps before repair at the next stage's first route);
-  the global route's repair on that tree, the detailed route and one full
-  sign-off run are next.
+- `make signoff` from a clean checkout has not run to its end on the
+  current flow. At `2f90b1d` it stopped at the top's detailed route
+  (DRT-0222, run top_route_10); the fix is in the flow, and the top built
+  with it passed that point (the route had not ended when these figures
+  were written). The detailed route (about four hours), the final stages
+  and one full sign-off run of the top are next.
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
   pass in separate runs on the same databases, but no single full run
@@ -182,7 +186,10 @@ Other targets: `make unit`, `make bench`, `make xcheck` (and
 `xcheck-fault`), `make tile-place`, `make tile-final tile-views`,
 `make top-place`, `make top-final handoff`, `make scan-shift`,
 `make signoff-own`, and `make signoff`, which rebuilds both levels from a
-clean checkout to GDS and runs `signoff` and the own checks.
+clean checkout to GDS and runs `signoff` and the own checks. It runs each
+step whether or not an earlier one failed, so that a failed top build
+leaves the tile's sign-off standing, and fails at the end if any step
+failed.
 
 The patch stage that carried an RTL change into a routed top
 (`flow/scripts/top_patch.tcl`, `netlist_patch.py` and `netlist_json.sh`,
