@@ -532,12 +532,11 @@ tile instead, every tile followed one pin that the route had made 114 to
 159 ps late, and the tiles' registers arrived 127 ps after the spine's
 (run top_route_09). The stage then moves the LLR port registers between
 clock leaves, as the clock-tree stage does, and removes once more the
-buffers left without a load. A register that was the only load of its
-leaf left two buffers driving nothing, and their output net kept the
-stage's guides: the global router skips a net of one pin, so no later
-route replaced them, and the detailed router stopped on that net
-(DRT-0222, run top_route_10). The route stage therefore checks before it
-starts that no net of fewer than two pins carries guides. Done in the session that repairs, these odb edits left the
+buffers left without a load: a leaf buffer that drives nothing keeps the
+stage's guides on its output net, no later global route replaces them,
+since the global router skips a net of one pin, and the detailed router
+stops on such a net (DRT-0222). The route stage checks before it starts
+that no net of fewer than two pins carries guides. Done in the session that repairs, these odb edits left the
 parasitics estimator in a state in which ``repair_design`` stops (EST-0104,
 run top_grt_06). In run top_grt_07, whose tree was built against the routed
 tile's views, the first global route read hold -56.4 ps before the stage
@@ -567,10 +566,8 @@ modes inside the incremental mode, legalizes, and then repairs slew once
 more. Its setup repair removes no buffers: for a removed buffer the
 incremental router joins the routes of the two nets that it stood between
 and keeps their union, repeated segments included, without routing the
-net again, and a chain of removed hold buffers so left one net with 151
-repeated guides, whose estimated wire gave 578.5 ps of slew at SS
-against 320 ps (run top_route_10). It repairs slew once more because
-legalizing the hold cells in the inverter's crowded windows moved a few
+net again, and the repeats count in the net's estimated wire. It repairs
+slew once more because legalizing the hold cells in the inverter's crowded windows moved a few
 cells by up to 50 um and the wires so made cost 188 ps of
 setup (run top_route_08). A second setup repair at that point stopped the
 router (GRT-0228).

@@ -29,9 +29,8 @@ report_worst_slack -min -digits 1
 # setup and hold after the full route, routed incrementally
 # Setup repair here removes no buffers. The incremental router joins the
 # routes of the two nets that a removed buffer stood between and keeps the
-# union, with repeated segments, without routing the net again; a chain of
-# removed hold buffers left one net with 185 guides, 151 of them repeats,
-# whose estimated wires gave 578.5 ps of slew at SS against 320 ps.
+# union, with repeated segments, without routing the net again, and the
+# repeats count in the net's estimated wire and its slew.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin

@@ -31,20 +31,14 @@ FF, -90.8 ps at SS), port skew (50.55 ps), the `scan_en` port buffer and
 15 router violations beside the ingress (routing, LVS shorts, drc). A new
 layout of the current RTL, with the causes of those misses mended in the
 flow (placement density, port buffers, clock-gate enable margin, port-skew
-target, LLR port registers beside their pins), has not been routed: run
-top_route_09 stopped before the detailed route. Built from an empty
-folder at commit `2f90b1d` (run top_route_10), `make signoff` stopped at
-the top's detailed route (DRT-0222) on a clock buffer that the balance
-stage had left driving nothing, after the last repair round before the
-route had left one slew miss (578.5 ps against 320 ps) on a net whose
-route the incremental router had joined from removed buffers. Both causes
-are mended in the flow (commits `ea00e20` and `fda612d`), and `make
-signoff` now runs every step whether or not an earlier one failed. The
-top built with those fixes (flow of `fda612d`, same run) ended the last
-repair round before the route at setup +1.6 ps and hold +4.8 ps with no
-slew miss, and its detailed route passed the point where the earlier one
-stopped; that route has not ended, and no sign-off run has read it. Each
-miss of top_signoff_06 stays a row in `signoff/pending`.
+target, LLR port registers beside their pins), has not been routed to its
+end. Built from an empty folder by the flow of `fda612d` (run
+top_route_10), it ended the last repair round before the route at setup
++1.6 ps and hold +4.8 ps with no slew miss, and its detailed route had
+passed guide processing but not ended when these figures were written; no
+sign-off run has read it. `make signoff` runs every step whether or not
+an earlier one failed, and has not yet run to its end on the current
+flow. Each miss of top_signoff_06 stays a row in `signoff/pending`.
 
 ## Targets and results
 
@@ -102,11 +96,10 @@ drop (`make signoff-own`); and CI.
 Open:
 
 - `make signoff` from a clean checkout has not run to its end on the
-  current flow. At `2f90b1d` it stopped at the top's detailed route
-  (DRT-0222, run top_route_10); the fix is in the flow, and the top built
-  with it passed that point (the route had not ended when these figures
-  were written). The detailed route (about four hours), the final stages
-  and one full sign-off run of the top are next.
+  current flow: the top of run top_route_10 (flow of `fda612d`) had not
+  finished its detailed route when these figures were written. The
+  detailed route (about four hours), the final stages and one full
+  sign-off run of the top are next.
 - Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
   before `make vectors`, so seven checks failed on missing files; they
   pass in separate runs on the same databases, but no single full run
