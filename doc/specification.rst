@@ -21,9 +21,8 @@ RTL freeze
 The RTL is frozen at commit ``bff9964``: the RTL of the routed tile and of
 the top's layout. The layout runs so far, the tile's two sign-off runs and
 the top through global route, called for no RTL change; the tile's setup
-miss and its slew and port-buffer misses were mended in the flow. The top
-has not yet been through a full sign-off run, so the freeze comes ahead of
-it. From here on, a change to ``rtl/`` needs a reason from a report, a
+miss and its slew and port-buffer misses were mended in the flow. The
+freeze came ahead of the top's first full sign-off run. From here on, a change to ``rtl/`` needs a reason from a report, a
 review or a failing test, and its commit gives that reason.
 
 Changes after the freeze:
@@ -597,7 +596,10 @@ clock net within 40 um whose registers are clocked nearest that mean, after
 the tree and again after the second balancing, since ``llr_tvalid`` missed
 the port-skew limit of 50 ps by up to 31 ps (runs top_signoff_02,
 top_cts_04), and by 0.55 ps with the registers held within 30 ps (run
-top_signoff_06). The scan stitching after placement puts each synchronizer's
+top_signoff_06). On the layout of run top_route_11 the port skew is
+81.0 ps at SS, worst at ``u_merge/llr_tdata[36]``, since the arrivals on the
+extracted wires differ from the global route's estimate on which the
+registers were moved (run top_signoff_08). The scan stitching after placement puts each synchronizer's
 second stage directly behind its first stage, so that the first stage
 feeds nothing else.
 

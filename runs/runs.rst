@@ -578,6 +578,42 @@ with propagated clocks after it.
      - none
      - not run
      - attempt A 76,376 cells, 315 SLVT (0.41%); shift mode -126.3 at ``scan_en``
+   * - top_route_11
+     - irc_top
+     - attempt B of top_route_10 on the flow of d9c4409: last repair round again, detailed route (8 passes, no violation), clean-up (nothing to do), Vt swaps, final stage and hand-off views
+     - +1.6 (last round before the route); -54.1 on the extracted wires before the Vt swaps, +5.2 after (fresh session on the final database)
+     - 0 after the Vt swaps
+     - +4.8 (last round before the route); -6.1 after the Vt swaps
+     - none
+     - 0 router violations
+     - 76,648 cells, 513 SLVT (0.67%); 1,280,559 um of wire
+   * - top_signoff_07
+     - irc_top
+     - full sign-off of top_route_11's final top (``signoff run signoff/irc_top.toml -j 12 --record``), with no run of the tile's own on the machine: SIGNOFF FAIL
+     - +5.2 (func, SS); shift -562.1 at ``u_tile[10]/scan_en``
+     - -35,330 (shift, 238 endpoints)
+     - -6.1 (FF, 24 endpoints in func mode)
+     - none
+     - drc, lvs, routing pass; failed only on pending rows under which nothing failed
+     - power 30.95 mW and IR without the tiles' power, not used; port skew 81.0 ps
+   * - tile_signoff_09
+     - irc_tile
+     - full sign-off of the tile of top_route_10 (``signoff run signoff/irc_tile.toml -j 14 --record``), ahead of the top's, as ``make signoff`` runs them
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - drc, lvs, routing pass
+     - SIGNOFF OPEN: size (25 passed); the figures of tile_signoff_06, 20.33 mW
+   * - top_signoff_08
+     - irc_top
+     - full sign-off of top_route_11's final top after tile_signoff_09 (``signoff run signoff/irc_top.toml -j 14 --record``)
+     - +5.2 (func, SS); shift -562.1 at ``u_tile[10]/scan_en``
+     - -35,330 (shift, 238 endpoints)
+     - -6.1 (FF, 24 endpoints in func mode, 34 in shift mode)
+     - none
+     - drc (490 of 2,450 windows), lvs, routing pass
+     - SIGNOFF OPEN: size, slack, clocks, levels (25 passed); 275 mW; IR 1.29%; port skew 81.0 ps
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -589,4 +625,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11".

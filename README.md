@@ -9,73 +9,62 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top final, twelve tiles and the spine, RTL of commit 98bdd6d (run top_signoff_06)](runs/top_signoff_06.png)
+![irc_top final, twelve tiles and the spine, flow of commit d9c4409 (run top_route_11, signed off in run top_signoff_08)](runs/top_signoff_07.png)
 
-The design is **not signed off**. The spine's RTL was repaired at commit
-`939a8ed` for five bench cases that failed on the frozen RTL (empty data
-segments, 63 bubble-only beats before a segment's end, AHB-Lite at the
-fabric reset's edges, SEG_ERR after a core reset, and TURNAROUND), and at
-commit `98bdd6d` the AHB-Lite slave keeps every data phase that waits in
-the fabric reset until the release and then performs it. The shift mode
-times `scan_en` at both levels. The tile, whose RTL did not change, is
-SIGNOFF OPEN on size alone (runs tile_signoff_06 and tile_signoff_07,
-and tile_signoff_08 on the tile built from an empty folder at `2f90b1d`,
-with the same figures).
-
-The top's figures below still come from its last sign-off run
-(top_signoff_06, SIGNOFF FAIL), on the layout of run top_route_08 carried
-to the current RTL by a patch stage. That layout missed figures that the
-top had met before the RTL repairs: setup (-11.7 ps at SS on the merge's
-clock-gate enable), hold at the ingress's RE port registers (-92.9 ps at
-FF, -90.8 ps at SS), port skew (50.55 ps), the `scan_en` port buffer and
-15 router violations beside the ingress (routing, LVS shorts, drc). A new
-layout of the current RTL, with the causes of those misses mended in the
-flow (placement density, port buffers, clock-gate enable margin, port-skew
-target, LLR port registers beside their pins), has not been routed to its
-end. Built from an empty folder by the flow of `fda612d` (run
-top_route_10), it ended the last repair round before the route at setup
-+1.6 ps and hold +4.8 ps with no slew miss, and its detailed route had
-passed guide processing but not ended when these figures were written; no
-sign-off run has read it. `make signoff` runs every step whether or not
-an earlier one failed, and has not yet run to its end on the current
-flow. Each miss of top_signoff_06 stays a row in `signoff/pending`.
+The design is **not signed off**. Both levels were built by the flow as
+it stands at commit `d9c4409`, whose stage stamps match every stage's
+recorded inputs (runs top_route_10 and top_route_11), and signed off in
+the order that `make signoff` uses: the tile in run tile_signoff_09,
+SIGNOFF OPEN on size alone with the figures of run tile_signoff_06, and
+the top in run top_signoff_08, SIGNOFF OPEN, where 25 checks pass and
+size, slack, clocks and levels are open. The top's detailed route ended
+with no violation, and routing, LVS, drc, slew, capacitance and the port
+buffers pass; so do setup in func mode at every corner (+5.2 ps at SS),
+the bench, coverage, mutants and gate-level simulation in the same run.
+The top's misses, each a row in `signoff/pending`: hold at FF by 6.1 ps
+on 24 endpoints, setup in shift mode by 562.1 ps at `u_tile[10]/scan_en`,
+port skew of 81.0 ps against 50 ps, the synthesized cell count of both
+levels, and the levels check, which stays open while the tile is open.
+`make signoff` ran each of its steps on this machine, the top's stages in
+two sessions (make restarts at the stage whose inputs changed), and exits
+non-zero on the listed misses of the own checks (flat timing, skew,
+placed cells) and of the tied form of `make xcheck`.
 
 ## Targets and results
 
-The tile's figures come from run tile_signoff_06 (`signoff run
-signoff/irc_tile.toml --record`) on the tile built from an empty folder at
-commit `82fbc66`. The top's come from run top_signoff_06 on the final top
-of run top_route_08 after the patch stage, built by the flow of commit
-`0775356` from the layout base (the RTL of `939a8ed`) and patched to the
-RTL of `98bdd6d`, against the views of tile_signoff_06. Its bench,
-coverage, mutant, power and IR figures come from the separate runs on the
-same databases (`--only design,bench,gatesim,coverage,mutants` and
-`--only power,ir`). The own checks read both final databases of that
-time. The run records are in `runs/`.
+The tile's figures come from run tile_signoff_09 (`signoff run
+signoff/irc_tile.toml -j 14 --record`) on the tile built from an empty
+folder in run top_route_10; they equal those of run tile_signoff_06. The
+top's come from run top_signoff_08 (`signoff run signoff/irc_top.toml -j
+14 --record`) on the final top of run top_route_11, against the tile's
+final views. The own checks, the scan shift simulation and `make xcheck`
+ran on the same databases and RTL. All figures are of commit
+`d9c4409`'s flow and RTL (the RTL of `98bdd6d`). The run records are in
+`runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off); shift mode +5,487.8 ps with `scan_en` timed | run tile_signoff_06 |
-| compute clock at SS, top | 1.0 GHz | missed: -11.7 ps on 3 endpoints (`llr_tready` into the merge's clock-gate enable); shift mode -27.1 ps at `u_tile[11]/scan_en`; -79.8 ps on the extracted wires before the Vt swaps | run top_signoff_06 |
-| hold at FF | no violation | tile +2.8 ps routed (sign-off, run tile_signoff_06); top -92.9 ps at FF on 13 endpoints and -90.8 ps at SS and TT on 3 (sign-off), worst `re_tdata[1]` into `u_ingress/back_data[1]` | runs tile_signoff_06, top_signoff_06 |
+| compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off); shift mode +5,487.8 ps with `scan_en` timed | run tile_signoff_09 |
+| compute clock at SS, top | 1.0 GHz | met in func mode: WNS +5.2 ps (sign-off); shift mode missed by 562.1 ps at `u_tile[10]/scan_en` on 238 endpoints, where `scan_en` passes 69 repeaters in series | run top_signoff_08 |
+| hold at FF | no violation | tile +2.8 ps (sign-off); top -6.1 ps at FF on 24 endpoints in func mode (52.6 ps in all), worst a scan link into `u_merge/read_index[2]/SI`; TT and SS pass | runs tile_signoff_09, top_signoff_08 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
-| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; setup met on the ports, hold missed on three RE ports | run top_signoff_06 |
-| compute-clock skew across the hierarchy | 100 ps | 185.9 ps on the flat routed design (325.8 ps between launch and capture pairs); the top's port skew is 50.55 ps against 50 ps | `make signoff-own-skew` on the final databases of runs tile_signoff_06 and top_signoff_06 |
+| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; setup met on the ports; hold missed on two RE port registers by 5.8 and 4.9 ps | run top_signoff_08 |
+| compute-clock skew across the hierarchy | 100 ps | 204.3 ps on the flat routed design (274.5 ps between launch and capture pairs); the top's port skew is 81.0 ps at SS against 50 ps | `make signoff-own-skew`; run top_signoff_08 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | tile 0%, top 0.69%, 0.06% of all placed cells | `make signoff-own-layout`, same databases |
-| placed cells | about 402,000 | 897,938: the tile twelve times and the final top | same |
-| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,091, buffers and ties aside | runs tile_signoff_06, top_signoff_06 |
-| channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | same |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, gatesim, timing in both modes and IR among them; 20.3 mW; open is size (56,455 cells against 36,000) | run tile_signoff_06 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 13 checks pass, equiv, rtl, crossings, structure, grid and placement among them; design, bench, coverage, mutants, gatesim, power and ir failed on the missing vectors and pass in separate runs; failed on the design are slack (setup and hold), electrical (slew on 2 pins, `scan_en` port buffer), drc and levels; open are size, routing and lvs (15 router violations), clocks (port skew) | run top_signoff_06 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) at 274.8 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_06, top_signoff_06; `make signoff-own-ir` |
-| bench | every run passes | 16 of 16 at the top | run top_signoff_06, separate function run |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | `make ci`; run top_signoff_06, separate function run |
+| SLVT share | at most 25% of cells | tile 0%, top 0.66%, 0.06% of all placed cells | `make signoff-own-layout` |
+| placed cells | about 402,000 | 898,360: the tile twelve times and the final top | same |
+| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,091, buffers and ties aside | runs tile_signoff_09, top_signoff_08 |
+| channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | `make signoff-own-layout` |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, gatesim, timing in both modes and IR among them; 20.3 mW; open is size (56,455 cells against 36,000) | run tile_signoff_09 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, electrical, equiv, bench, gatesim, coverage, mutants, power and IR among them; 275 mW; open are size (47,091 cells against 27,000), slack (hold at FF, setup in shift mode), clocks (port skew) and levels (the tile is open) | run top_signoff_08 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) on VSS and 1.00% on VDD at 275 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_09, top_signoff_08; `make signoff-own-ir` |
+| bench | every run passes | 16 of 16 at the top | run top_signoff_08 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | runs tile_signoff_09, top_signoff_08 |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | same |
 | four-state reset check | no unknown control output | passes with `ahb_hready` driven; fails with it tied to `ahb_hreadyout`, where the data phase's power-up state holds itself through the reset (listed weakness) | `make xcheck` |
-| scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops, run tile_signoff_06); top 32 chains pass (94,758 scan flops), on the final databases of run top_signoff_06 | `make scan-shift` |
+| scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops); top 32 chains pass (94,758 scan flops) | `make scan-shift` |
 
 ## What is closed and what is open
 
@@ -88,48 +77,34 @@ the self-checking top-level bench; coverage above 90% at both levels and
 the mutant quotas, in CI; the four-state reset check; constraints for both
 levels and both modes; the flow stages from synthesis to GDS and views for
 both levels (`make tile-final tile-views`, `make top-final handoff`),
-which both levels have run through; the tile's sign-off, open only on size;
-the top's 32 scan chains and the scan shift simulation; the own checks of
-flat timing, skew, SLVT share, channels, outline, cell count and summed IR
-drop (`make signoff-own`); and CI.
+which both levels have run through; the top's detailed route without
+violations, and routing, LVS, drc, slew and capacitance at the top; the
+tile's sign-off, open only on size; the top's 32 scan chains and the scan
+shift simulation; the own checks of flat timing, skew, SLVT share,
+channels, outline, cell count and summed IR drop (`make signoff-own`);
+and CI.
 
 Open:
 
-- `make signoff` from a clean checkout has not run to its end on the
-  current flow: the top of run top_route_10 (flow of `fda612d`) had not
-  finished its detailed route when these figures were written. The
-  detailed route (about four hours), the final stages and one full
-  sign-off run of the top are next.
-- Top sign-off (run top_signoff_06, SIGNOFF FAIL). The run was started
-  before `make vectors`, so seven checks failed on missing files; they
-  pass in separate runs on the same databases, but no single full run
-  shows them passing with the rest. levels failed on the tile's earlier
-  run; after the tile's run on the current RTL (tile_signoff_07) it stays
-  open on the tile's size.
-- Setup: -11.7 ps at SS on three endpoints, `llr_tready` into the merge's
-  output clock gate, after the Vt swaps took the routed top from -79.8 ps;
-  in shift mode -27.1 ps at `u_tile[11]/scan_en` (-623.4 ps before the
-  stage that rebuilt the `scan_en` tree, run top_route_08).
-- Hold: -92.9 ps at FF on 13 endpoints, worst on the RE port registers
-  `u_ingress/back_data[1]`, `[4]` and `[115]`. Each RE input needs a
-  median of six hold buffers at FF, where the capture clock, late by the
-  5% derate, reaches the port registers up to 113 ps after the ports'
-  reference register. Those buffers crowd the ingress, legalization moved
-  cells by up to 69 um there, and the three registers' D pins were left
-  with slews of about 0.6 to 0.7 ns at global route. The flow now places
-  the spine at a density of 0.45 to leave room for them (run
-  top_route_09, which has not been routed). No stage after detailed routing adds
-  hold cells.
-- Routing: 15 router violations (10 shorts, 5 spacing) in one window at x
-  338 to 355 um, y 132 to 139 um, where the inverter's cells cover up to
-  90% beside the ingress; they fail routing, LVS (shorts) and drc. The
-  clean-up stage was not run on the patched database, since each of its
-  rounds takes about 80 minutes at this size, and it did not clear an
-  earlier hotspot (run top_route_07).
-- Slew on two pins (0.363 ns on a merge scan link, 0.323 ns on an ingress
-  D pin, against 0.32 ns), `scan_en` without a buffer at its port, and port
-  skew 50.55 ps against 50 ps at `u_merge/llr_tvalid`.
-- Skew across the hierarchy: 185.9 ps flat at SS against 100 ps; no
+- Top sign-off (run top_signoff_08, SIGNOFF OPEN on size, slack, clocks and levels); each miss below
+  is a row in `signoff/pending`.
+- Hold: -6.1 ps at FF in both modes, on 24 endpoints in func mode and 34
+  in shift mode; worst the scan link from `u_bcast/fac_data[320]` into
+  `u_merge/read_index[2]/SI`, then the RE port registers
+  `u_ingress/back_data[402]` and `[264]`. The Vt-swap stage on the routed
+  wires slowed 20 cells and then found none that it could slow without
+  taking a path's setup slack under 40 ps, and no stage after the
+  detailed route adds hold cells.
+- Setup in shift mode: -562.1 ps at SS at `u_tile[10]/scan_en`, 238
+  endpoints. The repairs before the route buffered `scan_en` along the
+  spine as a string of 69 BUFx24 repeaters, which it leaves 5.98 ns after
+  the port, against a 10 ns shift clock with 4 ns of input delay (-148.3 ps
+  on the estimated wires of the last round before the route).
+- Port skew: 81.0 ps at SS, 68.4 ps at TT and 60.0 ps at FF against 50 ps,
+  worst `u_merge/llr_tdata[36]`. The balance stage moves the LLR port
+  registers between clock leaves on the first global route's estimate,
+  and the arrivals on the extracted wires differ from it.
+- Skew across the hierarchy: 204.3 ps flat at SS against 100 ps; no
   measured run has reached the target.
 - Size. The tile has about 68,500 placed cells against the planned
   24,000, and the block holds about 898,000 against the planned 402,000
@@ -137,7 +112,13 @@ Open:
   tile count). The sign-off size check, which allows 1.5 times the
   planned cells in a synthesized netlist (36,000 a tile, 27,000 in the
   top's own logic), fails at both levels with 56,455 and 47,091 cells,
-  buffers and ties aside.
+  buffers and ties aside. The top's levels check stays open while the
+  tile is open.
+- Flat timing (`make signoff-own-flat`, each tile by its netlist and
+  parasitics): setup -25.7 ps at SS into `u_tile[7]/u_in/fw_data[13]`,
+  hold -15.5 ps at FF into `u_tile[1]/u_in/fw_data[22]`, and in shift mode
+  setup -629.5 ps from `scan_en` into tile 10's clock gates, where the
+  flat design also times the tile's own `scan_en` tree.
 - Port budgets in the flow's two-corner sessions: the SDC's reference
   register is the one nearest the mean arrival at both corners, which in
   run top_grt_09 is 36 ps early at FF and 3.8 ps late at SS, so the
@@ -151,14 +132,12 @@ Open:
   slave keeps every data phase pending in reset and cannot tell the two
   apart. The tied form of `make xcheck` fails on it; the driven form
   passes.
+- After the top's last repair round before the route, 6,020 nets carry
+  repeated guides, copies of boxes that the net's route already holds;
+  why the router's incremental mode repeats them was not found (run
+  top_route_11).
 - Two mutants survive at the top, each traced as unobservable at the
-  outputs; the bench's weaknesses are listed in doc/verification.rst.
-- Flat timing (`make signoff-own-flat`, each tile by its netlist and
-  parasitics, on the final databases of runs tile_signoff_06 and
-  top_signoff_06): setup -48.8 ps at SS on the merge's clock-gate enable,
-  hold -71.0 ps at FF on `u_ingress/back_data[1]`, and in shift mode setup
-  -98.3 ps (TNS -248.9 ns) from `scan_en` into tile 11's clock gates,
-  where the flat design also times the tile's own `scan_en` tree.
+  outputs; the bench's weaknesses are listed in the verification notes, section Weaknesses of the bench.
 
 ## Building and testing
 
