@@ -655,7 +655,17 @@ top_grt_09), so this catches small misses only. Inside the global router's incre
 swap took the wires of the cell's nets away, and outside it the resizer's
 first swap crashed in the router's callback, so the swaps are found in one
 session and applied to the database by odb in a second one, which fails if
-a net loses its wires. The final stage reads that stage's database.
+a net loses its wires. Shift mode is a second SDC, which that session
+does not time, so a third session (``flow/scripts/top_eco_shift.tcl``)
+reads the swapped database with the shift SDC and gives each cell of a
+path under 5 ps of setup slack its SLVT twin where every hold path
+through it keeps 40 ps at FF; its swaps are applied the same way. It
+serves ``scan_en``, which the repairs before the route buffer as a string
+of repeaters along the spine, 562.1 ps late at SS on the extracted wires
+(run top_signoff_08), and which is held at 0 in func mode; the hold
+condition leaves the repeaters near the port, whose registers have little
+hold slack, as they are (run top_route_11). The final stage reads the
+database of the last of these sessions.
 
 A repair stage on the routed database (``flow/scripts/top_repair.tcl``,
 ``make top-final TOP_ECO_SOURCE=repaired``) stays available but is not in

@@ -155,11 +155,13 @@ $(TOP_BUILD)/repaired.odb: $(TOP_BUILD)/repaired.inputs
 # setup repair by Vt swaps on the routed wires' parasitics, on the cleaned
 # routed database or, with TOP_ECO_SOURCE=repaired, on the repair stage's
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/$(TOP_ECO_SOURCE).odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/hold_vt.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/hold_vt.tcl flow/scripts/setup_vt.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_shift.tcl constraints/irc_top.sdc constraints/irc_top_shift.sdc)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
 	$(call top_openroad,eco)
 	$(call top_openroad,eco_apply)
+	$(call top_openroad,eco_shift)
+	ECO_SWAPS=shift $(call top_openroad,eco_apply,_shift)
 
 # database, netlists, parasitics and GDS with the tile's merged in
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco.odb FORCE

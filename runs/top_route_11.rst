@@ -55,6 +55,40 @@ top_signoff_07) reads setup met in function mode at every corner. The
 -1,995.4 ps figure was not traced further; it is a figure of the
 stage's session after its edits, not of the database.
 
+Shift-mode Vt swaps
+-------------------
+
+The Vt-swap stage times func mode alone, so it left shift mode's setup
+as the repairs before the route had left it: -562.1 ps at SS at
+``u_tile[10]/scan_en`` in sign-off (run top_signoff_08), where
+``scan_en`` passes a string of 69 BUFx24 repeaters along the spine. The
+stage now ends with a shift-mode round (``flow/scripts/top_eco_shift.tcl``
+with ``speed_setup_paths`` in ``flow/scripts/setup_vt.tcl``): on the
+func-swapped database and its extracted wires, with the shift SDC, each
+cell of a path under 5 ps of setup slack takes its SLVT twin where every
+hold path through it keeps 40 ps, and the swaps are applied by odb as
+the func-mode ones are. ``scan_en`` is held at 0 in func mode, so its
+repeaters time nothing there, and the hold condition keeps the repeaters
+near the port, whose registers have little hold slack, as they were.
+
+Rerun of the stage with that round (``make top-final handoff
+TOP_BUILD=build/top_fix``; the func-mode part repeated its figures and
+its 212 swaps)::
+
+    eco_shift        191 s   before: setup -564.9 ps (TNS -36,006.8 ps), hold -6.1 ps
+                             round 1: 244 endpoints under 5 ps, 107 cells to SLVT
+                             (56 load_slew and 51 wire repeaters, all BUFx24)
+                             round 2: no endpoint under 5 ps
+    eco_apply_shift  5 s     107 cells swapped
+    final            83 s
+
+614 cells of 76,648 are SLVT (0.80%). As in the func-mode part, the
+round's closing report in its own session read a figure that the
+database does not give (setup -9,028.1 ps, TNS -43,481,484.0 ps); a fresh
+session on the final database with the shift SDC read setup +322.0 ps
+(TNS 0), worst ``scan_en`` into ``u_tile[10]``, and hold -6.1 ps. The
+sign-off of this database is run top_signoff_10.
+
 Repeated guides after the last repair round
 -------------------------------------------
 

@@ -1,6 +1,17 @@
 source [file join [file dirname [info script]] top_setup.tcl]
 
-read_db $build_dir/$::env(TOP_ECO_SOURCE).odb
+# the func-mode swaps go onto the routed database, and the shift-mode
+# swaps onto the result (ECO_SWAPS=shift)
+set part [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "func"}]
+if {$part eq "func"} {
+    read_db $build_dir/$::env(TOP_ECO_SOURCE).odb
+    set swap_file $build_dir/reports/eco_swaps.txt
+} elseif {$part eq "shift"} {
+    read_db $build_dir/eco.odb
+    set swap_file $build_dir/reports/eco_shift_swaps.txt
+} else {
+    error "ECO_SWAPS is $part, not func or shift"
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -17,7 +28,7 @@ proc routed_nets {block} {
 }
 set routed_before [routed_nets $block]
 
-set swaps [open $build_dir/reports/eco_swaps.txt]
+set swaps [open $swap_file]
 set count 0
 while {[gets $swaps line] >= 0} {
     # names keep their escaped brackets, so the line is not read as a list
