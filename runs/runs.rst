@@ -614,6 +614,24 @@ with propagated clocks after it.
      - none
      - drc (490 of 2,450 windows), lvs, routing pass
      - SIGNOFF OPEN: size, slack, clocks, levels (25 passed); 275 mW; IR 1.29%; port skew 81.0 ps
+   * - top_signoff_09
+     - irc_top
+     - sign-off of top_route_11's top after the shift-mode Vt swaps (f334f3a), stopped after 15 minutes: the pending row for setup, read at the run's start, no longer matched a miss
+     - not read
+     - not read
+     - not read
+     - none
+     - not run
+     - stopped; no verdict
+   * - top_signoff_10
+     - irc_top
+     - full sign-off of top_route_11's top after the shift-mode Vt swaps (``signoff run signoff/irc_top.toml -j 13 --record``), after tile_signoff_09
+     - +5.2 (func, SS); shift +324.8
+     - 0
+     - -6.1 (FF, 24 endpoints in func mode, 34 in shift mode)
+     - none
+     - drc (490 of 2,450 windows), lvs, routing pass
+     - SIGNOFF OPEN: size, slack (hold), clocks, levels (25 passed); 275 mW; IR 1.29%; port skew 81.0 ps; 614 SLVT (0.80%)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global

@@ -25,8 +25,8 @@ irc_top,exceptions,15
 irc_top,hold_slack_ns,-0.006091
 irc_top,max_delays_ns,1
 irc_top,period_ns,1
-irc_top,power_mw,274.951
-irc_top,setup_slack_ns,-0.562064
+irc_top,power_mw,274.966
+irc_top,setup_slack_ns,0.005165
 irc_top,synth_cells,51512
 irc_top,timed_endpoints,62045
 irc_top,wire_length_um,1.28056e+06

@@ -6,8 +6,9 @@ tile's final views, whose tile was built from an empty folder in run
 top_route_10 and signed off in run tile_signoff_08. Each stage's inputs
 (the files and their content, which the flow's stamps record) equal what
 the flow of ``d9c4409`` computes for them, from synthesis on. The
-picture ``top_signoff_07.png`` is of this top. Three full runs were made,
-with signoff 1.6d:
+picture ``top_signoff_07.png`` is of this top. Three full runs were made
+on it with signoff 1.6d, and two more after the shift-mode Vt swaps (the
+last section):
 
 - top_signoff_07: ``signoff run signoff/irc_top.toml -j 12 --record``,
   11:26 to 12:21.
@@ -126,3 +127,41 @@ whose misses are listed. Its steps ran here one by one across two
 sessions, with the top's build in ``build/top_fix`` (linked as
 ``build/top`` for the sign-off runs and own checks); it was not run as one
 command from an empty folder.
+
+Runs top_signoff_09 and top_signoff_10: after the shift-mode Vt swaps
+---------------------------------------------------------------------
+
+The Vt-swap stage gained a shift-mode round (commit ``f334f3a``, run
+top_route_11), which gave 107 of ``scan_en``'s repeaters their SLVT
+twins. The final database was built again (``make top-final handoff
+TOP_BUILD=build/top_fix``); the picture ``top_signoff_10.png`` is of it.
+
+Run top_signoff_09 (``-j 12 --record``, from 13:59) was stopped after 15
+minutes: it had read ``signoff/pending`` at its start, with the row for
+setup still in it, and its slack group failed on "nothing fails under the
+pending row irc_top:slack:setup/*: remove the row", since setup now met
+in both modes. The row was removed and the run started again as
+top_signoff_10 (``signoff run signoff/irc_top.toml -j 13 --record``,
+14:14 to 15:06), after tile_signoff_09::
+
+    SIGNOFF OPEN irc_top (not signed off): 25 passed; open: size, slack,
+    clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup now passes in both modes at every corner: func +5.2 ps at SS (+110.1
+ps at TT, +166.0 ps at FF) and shift +324.8 ps at SS, worst ``scan_en``
+into ``u_tile[10]/scan_en``. Hold (-6.1 ps at FF, 24 endpoints in func
+mode and 34 in shift mode), port skew (81.0 ps at SS), size (47,091
+cells) and levels (the tile's run says OPEN) are as in run
+top_signoff_08. routing, LVS, drc (490 of 2,450 windows, 3,118 s),
+electrical, bench, gatesim, coverage (97.2% and 94.3%), mutants (28 of
+30, 20 of 20), power (275 mW) and IR (1.29% on VSS, 1.00% on VDD) pass
+with the figures of run top_signoff_08.
+
+On the same database: ``make signoff-own`` gives slvt_share 0.80% at the
+top (0.07% of all), flat setup in shift mode +258.1 ps (it was -629.5 ps),
+and the other own figures of run top_signoff_08 (placed_cells 898,360,
+clock_skew 204.3 ps, pairs 274.5 ps, flat func setup -25.7 ps, flat hold
+-15.5 ps in both modes, ir_drop_sum 1.494%); ``make scan-shift`` passes
+the top's 32 chains (273 s). The tile's sign-off, scan shift and
+``make xcheck`` are those above, since neither the tile nor the RTL
+changed.

@@ -9,21 +9,21 @@ that covariance, solves the rank-1 widely-linear 2x2 real system and gives
 copies of the hardened partition `irc_tile` in two rows and the spine logic
 between them.
 
-![irc_top final, twelve tiles and the spine, flow of commit d9c4409 (run top_route_11, signed off in run top_signoff_08)](runs/top_signoff_07.png)
+![irc_top final, twelve tiles and the spine, after the shift-mode Vt swaps (run top_route_11, signed off in run top_signoff_10)](runs/top_signoff_10.png)
 
 The design is **not signed off**. Both levels were built by the flow as
-it stands at commit `d9c4409`, whose stage stamps match every stage's
+it stands at commit `f334f3a`, whose stage stamps match every stage's
 recorded inputs (runs top_route_10 and top_route_11), and signed off in
 the order that `make signoff` uses: the tile in run tile_signoff_09,
 SIGNOFF OPEN on size alone with the figures of run tile_signoff_06, and
-the top in run top_signoff_08, SIGNOFF OPEN, where 25 checks pass and
+the top in run top_signoff_10, SIGNOFF OPEN, where 25 checks pass and
 size, slack, clocks and levels are open. The top's detailed route ended
 with no violation, and routing, LVS, drc, slew, capacitance and the port
-buffers pass; so do setup in func mode at every corner (+5.2 ps at SS),
-the bench, coverage, mutants and gate-level simulation in the same run.
-The top's misses, each a row in `signoff/pending`: hold at FF by 6.1 ps
-on 24 endpoints, setup in shift mode by 562.1 ps at `u_tile[10]/scan_en`,
-port skew of 81.0 ps against 50 ps, the synthesized cell count of both
+buffers pass; so do setup in both modes at every corner (+5.2 ps in
+func mode and +324.8 ps in shift mode at SS), the bench, coverage, mutants
+and gate-level simulation in the same run. The top's misses, each a row
+in `signoff/pending`: hold at FF by 6.1 ps on 24 endpoints, port skew of
+81.0 ps against 50 ps, the synthesized cell count of both
 levels, and the levels check, which stays open while the tile is open.
 `make signoff` ran each of its steps on this machine, the top's stages in
 two sessions (make restarts at the stage whose inputs changed), and exits
@@ -35,33 +35,33 @@ placed cells) and of the tied form of `make xcheck`.
 The tile's figures come from run tile_signoff_09 (`signoff run
 signoff/irc_tile.toml -j 14 --record`) on the tile built from an empty
 folder in run top_route_10; they equal those of run tile_signoff_06. The
-top's come from run top_signoff_08 (`signoff run signoff/irc_top.toml -j
-14 --record`) on the final top of run top_route_11, against the tile's
+top's come from run top_signoff_10 (`signoff run signoff/irc_top.toml -j
+13 --record`) on the final top of run top_route_11, against the tile's
 final views. The own checks, the scan shift simulation and `make xcheck`
 ran on the same databases and RTL. All figures are of commit
-`d9c4409`'s flow and RTL (the RTL of `98bdd6d`). The run records are in
+`f334f3a`'s flow and RTL (the RTL of `98bdd6d`). The run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | compute clock at SS (0.63 V, 100 C), tile | 1.0 GHz | WNS +19.0 ps routed (sign-off); shift mode +5,487.8 ps with `scan_en` timed | run tile_signoff_09 |
-| compute clock at SS, top | 1.0 GHz | met in func mode: WNS +5.2 ps (sign-off); shift mode missed by 562.1 ps at `u_tile[10]/scan_en` on 238 endpoints, where `scan_en` passes 69 repeaters in series | run top_signoff_08 |
-| hold at FF | no violation | tile +2.8 ps (sign-off); top -6.1 ps at FF on 24 endpoints in func mode (52.6 ps in all), worst a scan link into `u_merge/read_index[2]/SI`; TT and SS pass | runs tile_signoff_09, top_signoff_08 |
+| compute clock at SS, top | 1.0 GHz | met: WNS +5.2 ps in func mode and +324.8 ps in shift mode with `scan_en` timed (sign-off); shift mode read -562.1 ps before the shift-mode Vt swaps (run top_signoff_08) | run top_signoff_10 |
+| hold at FF | no violation | tile +2.8 ps (sign-off); top -6.1 ps at FF on 24 endpoints in func mode (52.6 ps in all), worst a scan link into `u_merge/read_index[2]/SI`; TT and SS pass | runs tile_signoff_09, top_signoff_10 |
 | fabric clock | 400 MHz, asynchronous | crossings bounded at 1 ns | constraints/irc_top.sdc |
 | uncertainty and OCV | 30 ps setup, 10 ps hold, 5% derates | in every SDC | constraints/ |
-| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; setup met on the ports; hold missed on two RE port registers by 5.8 and 4.9 ps | run top_signoff_08 |
-| compute-clock skew across the hierarchy | 100 ps | 204.3 ps on the flat routed design (274.5 ps between launch and capture pairs); the top's port skew is 81.0 ps at SS against 50 ps | `make signoff-own-skew`; run top_signoff_08 |
+| RE, LLR and AHB-Lite budgets | 400 ps, 400 ps, 1.25 ns outside | constrained; setup met on the ports; hold missed on two RE port registers by 5.8 and 4.9 ps | run top_signoff_10 |
+| compute-clock skew across the hierarchy | 100 ps | 204.3 ps on the flat routed design (274.5 ps between launch and capture pairs); the top's port skew is 81.0 ps at SS against 50 ps | `make signoff-own-skew`; run top_signoff_10 |
 | sustained rate | one RE per tile every 24 cycles | 20.03 cycles | bench, test=workload |
 | bundle turnaround | at most 400 cycles | 308 cycles | bench, test=workload |
-| SLVT share | at most 25% of cells | tile 0%, top 0.66%, 0.06% of all placed cells | `make signoff-own-layout` |
+| SLVT share | at most 25% of cells | tile 0%, top 0.80%, 0.07% of all placed cells | `make signoff-own-layout` |
 | placed cells | about 402,000 | 898,360: the tile twelve times and the final top | same |
-| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,091, buffers and ties aside | runs tile_signoff_09, top_signoff_08 |
+| synthesized cells (sign-off size check) | at most 1.5 times the plan: 36,000 a tile, 27,000 in the top's own logic | missed: tile 56,455, top 47,091, buffers and ties aside | runs tile_signoff_09, top_signoff_10 |
 | channels, outline | at most 10 um, 4:1 | 9.882 um, 4.000; tile utilization 61.6% | `make signoff-own-layout` |
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, gatesim, timing in both modes and IR among them; 20.3 mW; open is size (56,455 cells against 36,000) | run tile_signoff_09 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, electrical, equiv, bench, gatesim, coverage, mutants, power and IR among them; 275 mW; open are size (47,091 cells against 27,000), slack (hold at FF, setup in shift mode), clocks (port skew) and levels (the tile is open) | run top_signoff_08 |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) on VSS and 1.00% on VDD at 275 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_09, top_signoff_08; `make signoff-own-ir` |
-| bench | every run passes | 16 of 16 at the top | run top_signoff_08 |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | runs tile_signoff_09, top_signoff_08 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, DRC, LVS, routing, electrical, equiv, bench, gatesim, coverage, mutants, power and IR among them; 275 mW; open are size (47,091 cells against 27,000), slack (hold at FF), clocks (port skew) and levels (the tile is open) | run top_signoff_10 |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.20%; top 1.29% (9.04 mV) on VSS and 1.00% on VDD at 275 mW (sign-off ir passes); summed 1.494% | runs tile_signoff_09, top_signoff_10; `make signoff-own-ir` |
+| bench | every run passes | 16 of 16 at the top | run top_signoff_10 |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 97.2% and 94.3% | runs tile_signoff_09, top_signoff_10 |
 | mutants | 26 of 30, 14 of 20 in control logic | tile 28 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | same |
 | four-state reset check | no unknown control output | passes with `ahb_hready` driven; fails with it tied to `ahb_hreadyout`, where the data phase's power-up state holds itself through the reset (listed weakness) | `make xcheck` |
 | scan shift | every chain flushes | tile 4 chains pass (7,005 scan flops); top 32 chains pass (94,758 scan flops) | `make scan-shift` |
@@ -86,7 +86,7 @@ and CI.
 
 Open:
 
-- Top sign-off (run top_signoff_08, SIGNOFF OPEN on size, slack, clocks and levels); each miss below
+- Top sign-off (run top_signoff_10, SIGNOFF OPEN on size, slack, clocks and levels); each miss below
   is a row in `signoff/pending`.
 - Hold: -6.1 ps at FF in both modes, on 24 endpoints in func mode and 34
   in shift mode; worst the scan link from `u_bcast/fac_data[320]` into
@@ -95,11 +95,6 @@ Open:
   wires slowed 20 cells and then found none that it could slow without
   taking a path's setup slack under 40 ps, and no stage after the
   detailed route adds hold cells.
-- Setup in shift mode: -562.1 ps at SS at `u_tile[10]/scan_en`, 238
-  endpoints. The repairs before the route buffered `scan_en` along the
-  spine as a string of 69 BUFx24 repeaters, which it leaves 5.98 ns after
-  the port, against a 10 ns shift clock with 4 ns of input delay (-148.3 ps
-  on the estimated wires of the last round before the route).
 - Port skew: 81.0 ps at SS, 68.4 ps at TT and 60.0 ps at FF against 50 ps,
   worst `u_merge/llr_tdata[36]`. The balance stage moves the LLR port
   registers between clock leaves on the first global route's estimate,
@@ -116,9 +111,8 @@ Open:
   tile is open.
 - Flat timing (`make signoff-own-flat`, each tile by its netlist and
   parasitics): setup -25.7 ps at SS into `u_tile[7]/u_in/fw_data[13]`,
-  hold -15.5 ps at FF into `u_tile[1]/u_in/fw_data[22]`, and in shift mode
-  setup -629.5 ps from `scan_en` into tile 10's clock gates, where the
-  flat design also times the tile's own `scan_en` tree.
+  and hold -15.5 ps at FF into `u_tile[1]/u_in/fw_data[22]` in both
+  modes; flat setup in shift mode passes (+258.1 ps).
 - Port budgets in the flow's two-corner sessions: the SDC's reference
   register is the one nearest the mean arrival at both corners, which in
   run top_grt_09 is 36 ps early at FF and 3.8 ps late at SS, so the
