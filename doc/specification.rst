@@ -596,10 +596,11 @@ clock net within 40 um whose registers are clocked nearest that mean, after
 the tree and again after the second balancing, since ``llr_tvalid`` missed
 the port-skew limit of 50 ps by up to 31 ps (runs top_signoff_02,
 top_cts_04), and by 0.55 ps with the registers held within 30 ps (run
-top_signoff_06). On the layout of run top_route_11 the port skew is
+top_signoff_06). On the layout of run top_route_11 the port skew was
 81.0 ps at SS, worst at ``u_merge/llr_tdata[36]``, since the arrivals on the
 extracted wires differ from the global route's estimate on which the
-registers were moved (run top_signoff_08). The scan stitching after placement puts each synchronizer's
+registers were moved (run top_signoff_08); the clock moves after the
+route, below, work on the extracted wires. The scan stitching after placement puts each synchronizer's
 second stage directly behind its first stage, so that the first stage
 feeds nothing else.
 
@@ -640,8 +641,62 @@ after the third round. Each round's route starts with a pass over the
 whole top and stops after its tenth pass. In its first form, without
 that limit, the stage's first round took the 2 violations of run
 top_route_07 to 1 by its 5th pass and kept it through its 35th, when it
-was stopped. The next stage (``flow/scripts/top_eco.tcl``) reads
-that database's extracted parasitics and repairs setup. The resizer
+was stopped.
+
+A stage between the clean-up and the Vt swaps brings the clock arrivals
+at the port registers near their mean on the routed wires
+(``flow/scripts/top_clock_eco.tcl`` and
+``flow/scripts/top_clock_eco_apply.tcl``, ``make top-clock-eco``), since
+the balance stage works on the first global route's estimate: on the
+extracted wires of run top_route_11 the registers behind two clones of
+the ingress's RE gate were clocked 66 to 94 ps before the mean of the 744
+port registers of ``core_clk`` at SS, those behind three clones of the
+merge's LLR output gate 44 to 75 ps after it, and sign-off read a port
+skew of 81.0 ps (run top_signoff_10). It is not yet part of the default
+flow: the Vt swaps read it with ``TOP_ECO_SOURCE=clocked``. The first
+session extracts the cleaned routed database and finds the registers on
+paths from the inputs and to the outputs. A clock gate whose registers
+are at least half port registers moves as a whole, and otherwise a port
+register moves alone, when its port registers lie more than 35 ps from
+the mean at SS. A move takes the gate's or register's clock pin up its
+own driver chain, past one to three buffers, which keeps its wire and
+gains the buffers' delay, or puts one to four BUFx24 stages (about 27 ps
+each at SS) ahead of the pin. Of these, the move that brings the group
+nearest the mean is made, as long as no path that enters or leaves the
+group gets worse and ends under 3 ps of slack. A shift at FF counts as
+0.67 of the shift at SS, as the arrivals on this top stand; a path whose
+far register moves counts the difference; the clock path that the move
+makes private to the group costs every such path 5% of its delay, for
+the derate's lost common-path credit; and an RVT gate's enable may count
+on 15 ps of the 21 ps that its LVT twin gains in the Vt-swap stage. A
+scan link that a move would take under the margin gets delay cells at
+its SI instead (HB4xp67, about 30 ps each at FF), since a scan input
+reaches nothing else and shift mode has ten times the period. The choice
+is made three times over, each time with the other groups' last choices
+in place, and a choice that no longer holds at the end is dropped. The
+second session makes the moves and the SI delay cells on the cleaned
+database, removes the clock buffers left without a load, legalizes the
+new cells with every other cell locked, and routes the touched nets
+again over the kept wiring, with the clean-up's rounds where violations
+remain. The trials that set these rules are in run top_route_12. Moves
+to other clock nets with a sink near the pin were tried and dropped: two
+of the merge's gates came 32 ps later and 5 ps earlier than the 42 and
+44 ps of advance that the nets' nearest sinks promised, and a move
+changes the load of both nets, which the plan does not count: two clock
+leaves moved for 7 ps stand at the ends of scan links that then missed
+hold at FF by 17.0 ps (run top_signoff_11). The moves are made in a session of their
+own because after extraction in the same session the detailed router
+took every net for unrouted and routed the whole top over its wires
+(4,720,287 violations in its first pass, then a crash in its
+connectivity check). The router can stop on a pin of an untouched net
+that has lost its access point among the kept wires (DRT-1231, on a scan
+flop's SE pin in the inverter); the make rule then adds the pin that the
+log names to a list, whose nets lose their wires too, and runs the
+second session again, at most six times.
+
+The Vt-swap stage (``flow/scripts/top_eco.tcl``) reads the cleaned
+database, or the clock moves' one, with its extracted parasitics and
+repairs setup. The resizer
 leaves clock gates as they are, so a gate that misses its gating check
 takes its LVT twin, whose enable setup is shorter at SS (ICGx4, 50.8 ps
 against 72.2 ps at 40 ps of enable and 20 ps of clock slew). Setup is then
@@ -677,7 +732,10 @@ could not route the touched nets alone: with the first global route's
 guides kept it routed the whole top over the old wires (4,086,651
 violations, then a crash, run top_route_03), and with the untouched nets'
 guides taken off it counted 1,230,660 violations in its first pass (run
-top_repair_01). The stage therefore destroys every signal net's wires and
+top_repair_01). That stage extracts the routed wires in the same session
+before it routes, which on the clock moves' stage below made the router
+take every net for unrouted; whether that was also the cause here was
+not tried. The stage therefore destroys every signal net's wires and
 routes the whole top again, which took two and a half hours and turned
 setup from -76.1 ps to -295.2 ps while hold improved from -37.6 ps to
 -20.5 ps (run top_route_04).

@@ -8,7 +8,8 @@ TOP_TILE_GDS ?= build/tile/final/irc_tile.gds
 # The repair stage after detailed routing routes the whole top again, which
 # took two and a half hours and lost setup (run top_route_04), so the Vt
 # swaps read the cleaned routed database unless this names the repair
-# stage's.
+# stage's (repaired) or the clock moves' (clocked), which is on trial (run
+# top_route_12).
 TOP_ECO_SOURCE ?= cleaned
 TOP_SYNTH_RESULT = $(TOP_ORFS)/results/asap7/irc_top/base/1_2_yosys.v
 
@@ -31,7 +32,7 @@ top_openroad = TOP_BUILD=$(TOP_BUILD) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_ECO_S
 top_common = flow/top/settings.tcl flow/scripts/top_setup.tcl
 top_views = $(TOP_TILE_VIEWS)/irc_tile.lef $(TOP_TILE_VIEWS)/irc_tile_ss.lib $(TOP_TILE_VIEWS)/irc_tile_ff.lib
 
-.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-grt-full top-grt-final top-route top-route-clean top-repair top-eco top-final handoff FORCE
+.PHONY: top-synth top-floorplan top-place top-check top-cts top-balance top-grt top-grt-repair top-grt-full top-grt-final top-route top-route-clean top-clock-eco top-repair top-eco top-final handoff FORCE
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -44,6 +45,7 @@ top-grt-full: $(TOP_BUILD)/grt_full.odb
 top-grt-final: $(TOP_BUILD)/grt_final.odb
 top-route: $(TOP_BUILD)/routed.odb
 top-route-clean: $(TOP_BUILD)/cleaned.odb
+top-clock-eco: $(TOP_BUILD)/clocked.odb
 top-repair: $(TOP_BUILD)/repaired.odb
 top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final/irc_top.gds
@@ -138,10 +140,25 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/routed.inputs
 
 # nets that the detailed route left with violations, routed again
 $(TOP_BUILD)/cleaned.inputs: $(TOP_BUILD)/routed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/top_route_clean.tcl)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/router_reports.tcl flow/scripts/top_route_clean.tcl)
 
 $(TOP_BUILD)/cleaned.odb: $(TOP_BUILD)/cleaned.inputs
 	$(call top_openroad,route_clean)
+
+# port registers' clock arrivals brought near their mean on the extracted
+# wires, the touched nets routed again
+$(TOP_BUILD)/clocked.inputs: $(TOP_BUILD)/cleaned.odb FORCE
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/clock_pins.tcl flow/scripts/port_skew.tcl flow/scripts/router_reports.tcl flow/scripts/top_clock_eco.tcl flow/scripts/top_clock_eco_apply.tcl constraints/irc_top.sdc)
+
+$(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clocked.inputs
+	$(call top_openroad,clock_eco)
+	for attempt in 1 2 3 4 5 6; do \
+		$(call top_openroad,clock_eco_apply) && exit 0; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+			$(TOP_BUILD)/logs/clock_eco_apply.log > $(TOP_BUILD)/reports/clock_eco_new_pins.txt; \
+		test -s $(TOP_BUILD)/reports/clock_eco_new_pins.txt || exit 1; \
+		cat $(TOP_BUILD)/reports/clock_eco_new_pins.txt >> $(TOP_BUILD)/reports/clock_eco_access_pins.txt; \
+	done; exit 1
 
 # scan order, slew and hold repaired on the extracted wires, the touched
 # nets routed again

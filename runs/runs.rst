@@ -632,6 +632,24 @@ with propagated clocks after it.
      - none
      - drc (490 of 2,450 windows), lvs, routing pass
      - SIGNOFF OPEN: size, slack (hold), clocks, levels (25 passed); 275 mW; IR 1.29%; port skew 81.0 ps; 614 SLVT (0.80%)
+   * - top_route_12
+     - irc_top
+     - top_route_11's top from its cleaned routed database: clock moves at the port registers (``make top-clock-eco``, four attempts; attempt 4 kept), Vt swaps, final stage and hand-off views (trial of the stage, not the default flow)
+     - -54.0 on the extracted wires before the Vt swaps, +5.0 after (the stage's report)
+     - -3,208.3 before the Vt swaps
+     - -17.0 before the Vt swaps (-8.3 on the cleaned database)
+     - none
+     - 0 router violations after the moves (passes 179, 9, 4, 0)
+     - 14 clock moves, 7 scan-link delay cells, 40 nets routed again; port registers' spread +48.6 ps at SS in the flow's session
+   * - top_signoff_11
+     - irc_top
+     - full sign-off of top_route_12's trial top (``signoff run signoff/irc_top.toml -j 13 --record``), after tile_signoff_09, with the port-skew row taken out: SIGNOFF FAIL on clocks
+     - +5.1 (func, SS); shift +321.2
+     - 0
+     - -17.0 (FF, 59 endpoints in func mode, 68 in shift mode); -7.9 at TT
+     - none
+     - drc (3,835 s), lvs, routing pass
+     - port skew 57.0 ps at SS and 50.3 ps at TT (FF passes), from 81.0, 68.4 and 60.0; 275.1 mW; IR 1.29%; not the README's top
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -643,4 +661,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11", "Top routing 12: clock moves at the port registers on the routed top".

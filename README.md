@@ -98,7 +98,15 @@ Open:
 - Port skew: 81.0 ps at SS, 68.4 ps at TT and 60.0 ps at FF against 50 ps,
   worst `u_merge/llr_tdata[36]`. The balance stage moves the LLR port
   registers between clock leaves on the first global route's estimate,
-  and the arrivals on the extracted wires differ from it.
+  and the arrivals on the extracted wires differ from it. A stage of
+  clock moves on the routed wires (`make top-clock-eco`, read by the Vt
+  swaps with `TOP_ECO_SOURCE=clocked`) is on trial and not in the default
+  flow: in run top_route_12 it took port skew to 57.0 ps at SS and
+  50.3 ps at TT (FF passes), and hold to -17.0 ps at FF on 59 endpoints
+  and -7.9 ps at TT, with setup met (run top_signoff_11). The moves to
+  other clock nets, two of which stand at the ends of those hold misses,
+  have since been taken out of the stage, and that form has not been
+  signed off.
 - Skew across the hierarchy: 204.3 ps flat at SS against 100 ps; no
   measured run has reached the target.
 - Size. The tile has about 68,500 placed cells against the planned
