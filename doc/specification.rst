@@ -658,7 +658,13 @@ session extracts the cleaned routed database and finds the registers on
 paths from the inputs and to the outputs. A clock gate whose registers
 are at least half port registers moves as a whole, and otherwise a port
 register moves alone, when its port registers lie more than 35 ps from
-the mean at SS. A move takes the gate's or register's clock pin up its
+the mean at SS. The mean is that of every register of ``core_clk``, the
+clock gates and the tiles aside, the mean from which the port budgets
+count; the stage reads late arrivals, about 5% above the
+figure midway between early and late that sign-off reads. Measured from
+the port registers' own mean, as in the stage's first form, the worst
+late register read 5.9 and 8.4 ps under sign-off's figure (runs
+top_signoff_10 and top_signoff_11). A move takes the gate's or register's clock pin up its
 own driver chain, past one to three buffers, which keeps its wire and
 gains the buffers' delay, or puts one to four BUFx24 stages (about 27 ps
 each at SS) ahead of the pin. Of these, the move that brings the group

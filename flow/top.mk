@@ -90,21 +90,21 @@ $(TOP_BUILD)/reports/place_summary.txt: $(TOP_BUILD)/report.inputs
 
 # clock tree and timing repair
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/placed.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_leaves.tcl flow/scripts/port_clocks.tcl flow/scripts/shift_timing.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/scripts/clock_pins.tcl flow/scripts/buffer_chain.tcl flow/scripts/clock_trunk.tcl flow/scripts/clock_leaves.tcl flow/scripts/port_clocks.tcl flow/scripts/shift_timing.tcl flow/scripts/top_cts.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call top_openroad,cts)
 
 # clock gates balanced again on a first global route
 $(TOP_BUILD)/balanced.inputs: $(TOP_BUILD)/cts.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/port_clocks.tcl flow/scripts/top_balance.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/clock_pins.tcl flow/scripts/buffer_chain.tcl flow/scripts/clock_trunk.tcl flow/scripts/port_clocks.tcl flow/scripts/top_balance.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/balanced.odb: $(TOP_BUILD)/balanced.inputs
 	$(call top_openroad,balance)
 
 # global route and repair on its parasitics
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/balanced.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/scan_hold.tcl flow/scripts/hold_margin.tcl flow/scripts/shift_timing.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/buffer_chain.tcl flow/scripts/scan_hold.tcl flow/scripts/hold_margin.tcl flow/scripts/shift_timing.tcl flow/scripts/top_grt.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.inputs
 	$(call top_openroad,grt)
@@ -119,7 +119,7 @@ $(TOP_BUILD)/grt_repaired.odb: $(TOP_BUILD)/grt_repaired.inputs
 # scan_en in shift mode, slew and late clock-gate enables repaired, then a
 # full route
 $(TOP_BUILD)/grt_full.inputs: $(TOP_BUILD)/grt_repaired.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/shift_timing.tcl flow/scripts/clock_pins.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl flow/scripts/top_grt_full.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/scripts/flow_checks.tcl flow/scripts/shift_timing.tcl flow/scripts/clock_pins.tcl flow/scripts/buffer_chain.tcl flow/scripts/clock_trunk.tcl flow/scripts/gate_skew.tcl flow/scripts/top_grt_full.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/grt_full.odb: $(TOP_BUILD)/grt_full.inputs
 	$(call top_openroad,grt_full)
@@ -148,7 +148,7 @@ $(TOP_BUILD)/cleaned.odb: $(TOP_BUILD)/cleaned.inputs
 # port registers' clock arrivals brought near their mean on the extracted
 # wires, the touched nets routed again
 $(TOP_BUILD)/clocked.inputs: $(TOP_BUILD)/cleaned.odb FORCE
-	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/clock_pins.tcl flow/scripts/port_skew.tcl flow/scripts/router_reports.tcl flow/scripts/top_clock_eco.tcl flow/scripts/top_clock_eco_apply.tcl constraints/irc_top.sdc)
+	@$(call top_stamp,$< $(top_common) $(top_views) flow/top/settings_cts.tcl flow/top/settings_route.tcl flow/top/settings_eco.tcl flow/scripts/flow_checks.tcl flow/scripts/clock_pins.tcl flow/scripts/buffer_chain.tcl flow/scripts/port_skew.tcl flow/scripts/router_reports.tcl flow/scripts/top_clock_eco.tcl flow/scripts/top_clock_eco_apply.tcl constraints/irc_top.sdc)
 
 $(TOP_BUILD)/clocked.odb: $(TOP_BUILD)/clocked.inputs
 	$(call top_openroad,clock_eco)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] buffer_chain.tcl]
+
 # clock trunk
 # The clock enters at the die's west edge, but its loads spread over the
 # whole strip. A chain of strong buffers carries it along the spine's middle
@@ -84,20 +86,7 @@ proc delay_clock_pin {block clock_pin master stages prefix} {
     if {$driver eq ""} {
         error "[$previous getName] has no driving cell"
     }
-    $clock_pin disconnect
-    lassign [$driver getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "${prefix}_$stage"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set previous $net
-    }
-    $clock_pin connect $previous
+    buffer_chain $block $clock_pin $master $stages $prefix [$driver getLocation] CLOCK
 }
 
 # hardened blocks whose clock pins the tree reaches early

@@ -1,15 +1,24 @@
 # clock arrivals at the port registers, on extracted wires
 # Sign-off holds every register on a port path within 5% of the period of
-# the mean clock arrival of those registers, at every corner. The balance
-# stage works on the first global route's estimate; on the routed and
-# extracted wires of run top_route_11 the registers behind five clock-gate
-# clones arrived 45 to 93 ps off the mean at SS, two of them early (the RE
-# registers in the ingress) and three late (the LLR registers in the
-# merge), and sign-off read 81.0 ps against the limit of 50 (run
-# top_signoff_10). These procedures find the registers, group them by the
-# clock-tree node that clocks them, and move each group's node, or a single
-# register, up its clock driver chain or behind delay stages, nearer the
-# mean.
+# the mean clock arrival of all the clock's registers, at every corner, the
+# mean that the SDC's port budgets count from (the clock gates and the
+# tiles left out). The balance stage works on the first global route's
+# estimate; on the routed and extracted wires of run top_route_11 the
+# registers behind five clock-gate clones arrived 45 to 93 ps off the port
+# registers' mean at SS, two of them early (the RE registers in the
+# ingress) and three late (the LLR registers in the merge), and sign-off
+# read 81.0 ps against the limit of 50 (run top_signoff_10). These
+# procedures find the registers, group them by the clock-tree node that
+# clocks them, and move each group's node, or a single register, up its
+# clock driver chain or behind delay stages, nearer the mean. They read the
+# late arrival, which stands about 5% above the figure midway between the
+# early and late arrivals that sign-off reads, so their spread is the
+# larger of the two. Measured against the port registers' own mean, the
+# worst late register read 5.9 and 8.4 ps under sign-off's figure (75.1
+# against 81.0 ps, run top_signoff_10; 48.6 against 57.0 ps, run
+# top_signoff_11).
+
+source [file join [file dirname [info script]] buffer_chain.tcl]
 
 # registers of the clock on paths from the inputs or to the outputs; clock
 # gates, whose enables some inputs reach, are not registers here
@@ -58,6 +67,24 @@ proc pin_arrival {inst pin} {
         error "pin [$inst getName]/$pin has no arrival"
     }
     return $arrival
+}
+
+# every edge-triggered register of the clock, the clock gates and the
+# tiles aside
+proc clock_registers {clock_name} {
+    set registers {}
+    foreach cell [all_registers -clock [get_clocks $clock_name] -edge_triggered -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lappend registers $inst
+    }
+    if {[llength $registers] == 0} {
+        error "no register of $clock_name found"
+    }
+    return $registers
 }
 
 proc mean_clock_arrival_of {registers} {
@@ -337,30 +364,13 @@ proc clock_net_candidates {node pin} {
 
 # a chain of buffers ahead of a node's clock pin, at the node
 proc delay_node {block node pin master stages prefix} {
-    set clock_pin [$node findITerm $pin]
-    set previous [$clock_pin getNet]
-    $clock_pin disconnect
-    lassign [$node getLocation] x y
-    set cells {}
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "${prefix}_$stage"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend cells $buffer
-        set previous $net
-    }
-    $clock_pin connect $previous
-    return $cells
+    return [buffer_chain $block [$node findITerm $pin] $master $stages $prefix [$node getLocation] CLOCK]
 }
 
-# the registers' spread about their mean, ps: {worst over}
-proc port_skew_figures {registers window} {
-    set mean [mean_clock_arrival_of $registers]
+# the port registers' spread about the mean of all the clock's registers,
+# ps: {mean worst worst_name over}
+proc port_skew_figures {clock_name registers window} {
+    set mean [mean_clock_arrival_of [clock_registers $clock_name]]
     set worst 0.0
     set worst_name ""
     set over 0

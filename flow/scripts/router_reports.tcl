@@ -60,3 +60,39 @@ proc nets_near {block boxes grow} {
     }
     return $nets
 }
+
+# Rounds of routing again over the kept wiring, from a report of the router
+# with its violations and signal nets: first the nets that it names, then
+# every signal net of the cells within 1 um, then 3 um, of its violations.
+# Each round's route stops after end_iter passes, so that a round that
+# cannot remove its last violations hands them to the next, wider one.
+# Returns the violations left and the rounds made.
+proc clean_rounds {block report violations nets report_prefix end_iter} {
+    set round 0
+    foreach grow {0 1 3} {
+        if {$violations == 0} {
+            break
+        }
+        incr round
+        if {$grow > 0} {
+            set nets [nets_near $block [router_boxes $report] $grow]
+        }
+        if {[llength $nets] == 0} {
+            error "$violations router violations name no signal net"
+        }
+        puts "round $round: [llength $nets] signal nets routed again"
+        global_route -start_incremental
+        foreach net $nets {
+            puts "routed again: [$net getName]"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        set report ${report_prefix}_$round.rpt
+        detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1
+        lassign [router_report $block $report] violations nets
+        puts "router violations after round $round: $violations"
+    }
+    return [list $violations $round]
+}

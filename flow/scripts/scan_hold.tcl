@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] buffer_chain.tcl]
+
 # hold on the scan links
 # The top's chains link flops of neighbouring clock branches in 40 um bins,
 # and at FF some ten thousand links missed hold after the tree, up to 141 ps.
@@ -28,21 +30,7 @@ proc fix_scan_hold {block margin cell_name stage_delay max_stages} {
             set worst $slack
         }
         set stages [expr {min($max_stages, int(ceil(($margin - $slack) / $stage_delay)))}]
-        set previous [$iterm getNet]
-        $iterm disconnect
-        lassign [$inst getLocation] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set name "scan_hold_${links}_$stage"
-            set cell [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block "${name}_net"]
-            [$cell findITerm A] connect $previous
-            [$cell findITerm Y] connect $net
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            set previous $net
-            incr cells
-        }
-        $iterm connect $previous
+        incr cells [llength [buffer_chain $block $iterm $master $stages "scan_hold_$links" [$inst getLocation]]]
         incr links
     }
     if {$worst eq ""} {

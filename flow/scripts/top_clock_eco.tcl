@@ -13,15 +13,6 @@ read_db $build_dir/cleaned.odb
 set block [ord::get_db_block]
 set_thread_count $route_threads
 
-# parasitics of the routed wires, one set for both corners
-proc read_routed_parasitics {spef} {
-    global platform_dir
-    read_parasitics_setup
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
-}
 set spef $build_dir/reports/clock_eco_routed.spef
 read_routed_parasitics $spef
 set ::clock_tree_built 1
@@ -31,9 +22,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set registers [port_registers core_clk]
-lassign [port_skew_figures $registers $clock_eco_window] mean worst worst_name over
-puts [format "port registers of core_clk: %d, mean clock arrival %.1f ps at SS, worst %+.1f ps at %s, %d over %.0f ps" \
-    [llength $registers] $mean $worst $worst_name $over $clock_eco_window]
+lassign [port_skew_figures core_clk $registers $clock_eco_window] mean worst worst_name over
+puts [format "port registers of core_clk: %d, mean clock arrival %.1f ps at SS (port registers alone %.1f ps), worst %+.1f ps at %s, %d over %.0f ps" \
+    [llength $registers] $mean [mean_clock_arrival_of $registers] $worst $worst_name $over $clock_eco_window]
 
 # groups: the clock gate above a port register, or the buffer that drives
 # its clock leaf where no gate is above it, when port registers are at

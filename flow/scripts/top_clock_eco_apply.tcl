@@ -72,23 +72,11 @@ foreach link $scan_link_delays {
         error "scan link into $inst_name/SI: the database holds no such pin"
     }
     set iterm [$inst findITerm SI]
-    set previous [$iterm getNet]
-    dict set touched [$previous getName] 1
-    $iterm disconnect
-    lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "clock_eco_scan_hold_${link_index}_$stage"
-        set cell [odb::dbInst_create $block $scan_master $name]
-        set net [odb::dbNet_create $block "${name}_net"]
-        [$cell findITerm A] connect $previous
-        [$cell findITerm Y] connect $net
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
+    dict set touched [[$iterm getNet] getName] 1
+    foreach cell [buffer_chain $block $iterm $scan_master $stages "clock_eco_scan_hold_$link_index" [$inst getLocation]] {
         lappend new_cells $cell
-        dict set touched [$net getName] 1
-        set previous $net
+        dict set touched [[[$cell findITerm Y] getNet] getName] 1
     }
-    $iterm connect $previous
     incr link_index
 }
 puts "scan links given delay cells: $link_index"
@@ -175,30 +163,7 @@ set report $build_dir/reports/clock_eco_drc.rpt
 detailed_route -output_drc $report -droute_end_iter $clock_eco_route_iterations -verbose 1
 lassign [router_report $block $report] violations nets
 puts "router violations after the clock moves: $violations"
-set round 0
-foreach grow {0 1 3} {
-    if {$violations == 0} {
-        break
-    }
-    incr round
-    if {$grow > 0} {
-        set nets [nets_near $block [router_boxes $report] $grow]
-    }
-    if {[llength $nets] == 0} {
-        error "$violations router violations name no signal net"
-    }
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set report $build_dir/reports/clock_eco_drc_$round.rpt
-    detailed_route -output_drc $report -droute_end_iter $clock_eco_route_iterations -verbose 1
-    lassign [router_report $block $report] violations nets
-    puts "router violations after round $round: $violations"
-}
+lassign [clean_rounds $block $report $violations $nets $build_dir/reports/clock_eco_drc $clock_eco_route_iterations] violations round
 if {$violations > 0} {
     error "$violations router violations remain after the clock moves"
 }
@@ -211,17 +176,13 @@ write_db $build_dir/clocked.odb
 
 # the spread on the new wires, after the database is written, since
 # extraction drops the router's patches
-read_parasitics_setup
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/reports/clock_eco_routed.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_routed_parasitics $spef
 set ::clock_tree_built 1
 read_sdc_checked constraints/irc_top.sdc
 set_propagated_clock [all_clocks]
 set registers [port_registers core_clk]
-lassign [port_skew_figures $registers $clock_eco_window] mean worst worst_name over
+lassign [port_skew_figures core_clk $registers $clock_eco_window] mean worst worst_name over
 puts [format "after the moves: mean clock arrival %.1f ps at SS, worst %+.1f ps at %s, %d over %.0f ps" \
     $mean $worst $worst_name $over $clock_eco_window]
 report_tns -digits 1

@@ -13,12 +13,8 @@ set block [ord::get_db_block]
 set_thread_count $route_threads
 
 # parasitics of the routed wires, one set for both corners
-read_parasitics_setup
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/reports/eco_routed.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_routed_parasitics $spef
 
 # The SDC is read on these parasitics, since the port budgets count from
 # the registers' mean clock arrival.

@@ -15,12 +15,8 @@ set block [ord::get_db_block]
 set_thread_count $route_threads
 
 # parasitics of the routed wires, one set for both corners
-read_parasitics_setup
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/reports/repair_routed.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_routed_parasitics $spef
 
 set ::clock_tree_built 1
 read_sdc_checked constraints/irc_top.sdc

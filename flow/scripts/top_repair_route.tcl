@@ -38,12 +38,8 @@ report_fast_vt_share $block $fast_vt_cells
 write_db $build_dir/repaired.odb
 
 # timing on the new wires
-read_parasitics_setup
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $build_dir/reports/repair_routed.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
+read_routed_parasitics $spef
 set ::clock_tree_built 1
 read_sdc_checked constraints/irc_top.sdc
 set_propagated_clock [all_clocks]

@@ -25,35 +25,8 @@ if {$violations > 0} {
     }
 }
 # Each round's route starts with a pass over the whole top (about ten
-# minutes) and stops after its tenth pass, so that a round that cannot
-# remove its last violations hands them to the next, wider one.
-set clean_end_iter 10
-set round 0
-foreach grow {0 1 3} {
-    if {$violations == 0} {
-        break
-    }
-    incr round
-    if {$grow > 0} {
-        set nets [nets_near $block [router_boxes $report] $grow]
-    }
-    if {[llength $nets] == 0} {
-        error "$violations router violations name no signal net"
-    }
-    puts "round $round: [llength $nets] signal nets routed again"
-    global_route -start_incremental
-    foreach net $nets {
-        puts "routed again: [$net getName]"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set report $build_dir/reports/route_clean_drc_$round.rpt
-    detailed_route -output_drc $report -droute_end_iter $clean_end_iter -verbose 1
-    lassign [router_report $block $report] violations nets
-    puts "router violations after round $round: $violations"
-}
+# minutes) and stops after its tenth pass.
+lassign [clean_rounds $block $report $violations $nets $build_dir/reports/route_clean_drc 10] violations round
 if {$violations > 0} {
     error "$violations router violations remain after $round rounds"
 }

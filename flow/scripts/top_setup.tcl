@@ -29,3 +29,15 @@ proc read_parasitics_setup {} {
         set_layer_rc -layer $layer -resistance $resistance
     }
 }
+
+# parasitics of the routed wires, extracted once into the SPEF named and
+# read for both corners; a session that routes must not extract before its
+# route, since extraction drops the router's patches
+proc read_routed_parasitics {spef} {
+    global platform_dir
+    read_parasitics_setup
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
