@@ -650,6 +650,24 @@ with propagated clocks after it.
      - none
      - drc (3,835 s), lvs, routing pass
      - port skew 57.0 ps at SS and 50.3 ps at TT (FF passes), from 81.0, 68.4 and 60.0; 275.1 mW; IR 1.29%; not the README's top
+   * - tile_signoff_10
+     - irc_tile
+     - full sign-off of the tile of top_route_13, built from an empty folder (``signoff run signoff/irc_tile.toml -j 5 --record``)
+     - +19.0
+     - 0
+     - +2.8
+     - none
+     - drc, lvs, routing pass
+     - SIGNOFF OPEN: size (25 passed); the figures of tile_signoff_06, 20.33 mW
+   * - top_route_13
+     - irc_top
+     - both levels from an empty folder on the flow of 4903488, to the top's detailed route; every stage's figures equal top_route_10's
+     - +1.6 (grt_final); shift -148.3
+     - 0
+     - +4.8
+     - none
+     - not read yet
+     - 329 SLVT of 76,648 (0.43%)
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -661,4 +679,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11", "Top routing 12: clock moves at the port registers on the routed top".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11", "Top routing 12: clock moves at the port registers on the routed top", "Top routing 13: both levels from an empty folder, and the clock moves against the clock's mean".
