@@ -664,7 +664,9 @@ count; the stage reads late arrivals, about 5% above the
 figure midway between early and late that sign-off reads. Measured from
 the port registers' own mean, as in the stage's first form, the worst
 late register read 5.9 and 8.4 ps under sign-off's figure (runs
-top_signoff_10 and top_signoff_11). A move takes the gate's or register's clock pin up its
+top_signoff_10 and top_signoff_11); on the cleaned database of run
+top_route_13 the mean of all the clock's registers stood 7.8 ps under
+the port registers' own. A move takes the gate's or register's clock pin up its
 own driver chain, past one to three buffers, which keeps its wire and
 gains the buffers' delay, or puts one to four BUFx24 stages (about 27 ps
 each at SS) ahead of the pin. Of these, the move that brings the group

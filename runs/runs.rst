@@ -661,13 +661,22 @@ with propagated clocks after it.
      - SIGNOFF OPEN: size (25 passed); the figures of tile_signoff_06, 20.33 mW
    * - top_route_13
      - irc_top
-     - both levels from an empty folder on the flow of 4903488, to the top's detailed route; every stage's figures equal top_route_10's
-     - +1.6 (grt_final); shift -148.3
-     - 0
-     - +4.8
+     - both levels from an empty folder on the flow of 4903488 (every stage to the clean-up gives top_route_10's and top_route_11's figures), then the clock moves measured against the clock's mean (``make top-clock-eco``), Vt swaps and final stage with ``TOP_ECO_SOURCE=clocked`` (trial of the stage)
+     - +1.6 (grt_final); -54.0 after the moves, before the Vt swaps
+     - -3,215.4 before the Vt swaps
+     - -8.3 before the Vt swaps
      - none
-     - not read yet
-     - 329 SLVT of 76,648 (0.43%)
+     - 0 router violations after the route (8 passes) and after the moves (passes 139, 5, 1, 0)
+     - 10 clock moves, 4 scan-link delay cells; port registers' spread +47.6 ps at SS in the flow's session; 610 SLVT (0.80%)
+   * - top_signoff_12
+     - irc_top
+     - sign-off of top_route_13's trial top, timing group only (``signoff run signoff/irc_top.toml --only timing -j 13 --out build/signoff_timing``), after tile_signoff_10
+     - met in both modes at every corner
+     - 0
+     - -6.1 (FF, 18 endpoints in func mode, 27 in shift mode); TT and SS pass
+     - none
+     - not run
+     - SIGNOFF FAIL on clocks only through the port-skew pending row, under which nothing failed: port skew 39.6 ps at SS, 29.5 at TT, 28.3 at FF (limit 50); slack open on hold
 
 Records: "Model check: covariance resolution", "Tile synthesis with adder
 cells", "Tile placement 1", "Tile placement 2", "Top placement 1", "Top placement 2", "Top placement 3", "Tile clock tree 1", "Top placement 4", "Top clock tree 1", "Tile routing 1", "Top placement 5", "Tile routing 2", "Tile sign-off 1", "Tile routing 3", "Tile sign-off 2", "Top global route 1", "Top global route 2 (trial of the clock-gate stage)", "Top sign-off 1", "Top IR drop 1 (trial of the power grid)", "Top global
@@ -679,4 +688,4 @@ registers enabled by llr_tready", "Top routing 3", "Top sign-off 2", "Top
 sign-off 3", "Top repair 1: touched nets routed alone (stopped)", "Top clock tree 3:
 smaller sink clusters (trial)", "Top routing 4: repair and a second full detailed
 route", "Top clock tree 4: leaf split, port register and tile alignment (trial)", "Tile routing 5", "Top global route 8", "Top global route 9: rebuild and clock arrivals", "Top routing 6", "Top
-routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11", "Top routing 12: clock moves at the port registers on the routed top", "Top routing 13: both levels from an empty folder, and the clock moves against the clock's mean".
+routing 7", "Top sign-off 5", "Tile sign-off 6", "Tile repair 1: hold cells routed over the kept wiring (trial)", "Top global route 10: the repaired spine to the last repair round", "Top routing 8", "Top sign-off 6", "Top routing 9", "Top routing 10: the flow from an empty folder", "Top routing 11: the detailed route and final stages of the current flow", "Top sign-off 7: the top of run top_route_11", "Top routing 12: clock moves at the port registers on the routed top", "Top routing 13: both levels from an empty folder, and the clock moves against the clock's mean" (with run top_signoff_12).

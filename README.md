@@ -28,7 +28,14 @@ levels, and the levels check, which stays open while the tile is open.
 `make signoff` ran each of its steps on this machine, the top's stages in
 two sessions (make restarts at the stage whose inputs changed), and exits
 non-zero on the listed misses of the own checks (flat timing, skew,
-placed cells) and of the tied form of `make xcheck`.
+placed cells) and of the tied form of `make xcheck`. On the flow of
+commit `4903488`, which shares repeated code between stages, both levels
+were built again from an empty folder (run top_route_13): every stage of
+the tile and of the top up to the clean-up after the detailed route gave
+the figures of runs top_route_10 and top_route_11, and the tile's
+sign-off those of run tile_signoff_09 (run tile_signoff_10); the top's
+Vt-swap and final stages of the default flow were not run again on that
+flow.
 
 ## Targets and results
 
@@ -105,8 +112,17 @@ Open:
   50.3 ps at TT (FF passes), and hold to -17.0 ps at FF on 59 endpoints
   and -7.9 ps at TT, with setup met (run top_signoff_11). The moves to
   other clock nets, two of which stand at the ends of those hold misses,
-  have since been taken out of the stage, and that form has not been
-  signed off.
+  have since been taken out of the stage, and it measures the port
+  registers against the mean of all of `core_clk`'s registers, the mean
+  that the port budgets count from. In that form (run top_route_13) the
+  stage's own figure after the moves is 47.6 ps at SS, behind the
+  merge's gate clone 1, whose enable's setup allows no earlier clock.
+  A sign-off run of the timing group alone on that top (run
+  top_signoff_12) reads port skew within the limit at every corner:
+  39.6 ps at SS, 29.5 ps at TT and 28.3 ps at FF, with setup met and hold
+  -6.1 ps at FF on 18 endpoints. The stage is not yet the default, since
+  no full sign-off of that top (drc, LVS, routing, power and the rest)
+  has been run.
 - Skew across the hierarchy: 204.3 ps flat at SS against 100 ps; no
   measured run has reached the target.
 - Size. The tile has about 68,500 placed cells against the planned
