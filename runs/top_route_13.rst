@@ -153,15 +153,15 @@ timing group:
 
 The own flat timing (``OWN_THREADS=2 scripts/own/run.sh flat_timing``,
 started beside the sign-off run) on this top and the tile of this build
-read setup -25.7 ps at SS in func mode, as in runs top_signoff_10 and
-top_signoff_11 (726 s); its FF and shift-mode parts had not ended when
-this record was written.
+read setup -25.7 ps at SS in func mode (726 s) and hold -15.5 ps at FF in
+func mode (773 s), as in run top_signoff_10; its shift-mode parts had not
+ended when this record was written.
 
 Not run
 -------
 
 The drc, LVS, routing, power, IR, function and logic checks of a full
-sign-off of this top, the own checks but flat timing at SS, and the scan
+sign-off of this top, the own checks but flat timing in func mode, and the scan
 shift simulation. This top is a trial of the clock-move stage; the default
 flow still reads the cleaned database (``TOP_ECO_SOURCE=cleaned``),
 whose sign-off is run top_signoff_10, and the README's figures and
